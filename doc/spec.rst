@@ -1,0 +1,485 @@
+Andalusite-DCR specification
+============================
+
+Andalusite-DCR is the depth-to-color recompression unit that sits beside one
+L2 partition of the GPU. When a barrier aliases a D24 depth surface as a color
+or storage image, the unit reads the surface's compressed depth tiles, decodes
+each 8x8 tile to texels, re-encodes it with a gradient code and writes it back
+in place, together with its color metadata. Barriers wait on this work, so the
+unit is built for a short tile latency as well as for throughput.
+
+The unit is one top level, ``dcr_top``, holding a spine and four copies of one
+hardened slice partition, ``dcr_slice``. The spine takes barrier commands,
+reads and writes memory over two 256-bit AXI4 manager ports to the L2
+crossbar, and deals the tiles to the slices in groups of 64. Each slice
+converts its tiles on its own and tells the spine when its share is done.
+
+This document is the specification. Port and register tables are in the
+interface specification (doc/interface.rst), and the physical plan, clocking
+and budgets are derived in doc/floorplan.rst.
+
+Operation
+---------
+
+Software writes up to four surface descriptors through the AXI4-Lite register
+port. A descriptor holds the tile data base, the depth metadata base, the color
+metadata base and the depth clear value of one surface. The command processor
+then sends a barrier command naming a descriptor, a first tile, a tile count
+and a 16-bit tag. The unit converts tiles ``first`` to ``first + count - 1``
+and reports the tag on the completion port once the last color metadata write
+of the range has been acknowledged.
+
+Tiles are numbered in memory order. Tile ``t`` has its data at
+``tile_base + 256 t``, its depth metadata nibble at byte
+``depth_meta_base + t / 2`` (the low nibble for even ``t``) and its color
+metadata byte at ``color_meta_base + t``. Tiles are dealt in groups of 64 by
+absolute index, so group ``g`` holds tiles ``64 g`` to ``64 g + 63`` and goes
+to slice ``g mod 4``. One group is exactly one 32-byte beat of depth metadata
+and two beats (64 bytes) of color metadata.
+
+For each barrier the spine sends every slice one job message, even when the
+slice has no group in the range. Each slice then, for each of its groups in
+turn:
+
+1. reads the group's depth metadata beat and keeps it in its depth metadata
+   SRAM,
+2. for every tile of the group inside the barrier's range, reads the tile (0,
+   1, 2 or 8 beats according to its code), converts it and writes the result
+   back to the same address as a burst of 1 to 8 beats,
+3. once every tile write of the group has its response, writes the group's
+   color metadata as one two-beat burst, with a byte strobe set for each tile
+   that was converted without error.
+
+A slice sends one done event after the response to its last color metadata
+write, or at once for an empty job. The spine completes the barrier when it
+has counted four done events carrying the barrier's sequence bit. Barriers run
+one at a time and complete in the order they were accepted.
+
+A tile's write is issued only after all its read data has arrived in the
+slice, so the in-place rewrite needs no ordering help from the crossbar.
+
+Barrier command
+---------------
+
+``bar_cmd_data`` is one 128-bit word. Reserved bits are ignored.
+
+============  =========================  =========================================
+bits          field                      meaning
+============  =========================  =========================================
+15:0          ``tag``                    returned on ``bar_done_tag``
+17:16         ``descriptor``             descriptor index, 0 to 3
+31:18         reserved
+55:32         ``first_tile``             first tile index
+63:56         reserved
+87:64         ``tile_count``             number of tiles, 1 to 2^24 - 1
+127:88        reserved
+============  =========================  =========================================
+
+A command completes with ``bar_done_error`` set, and no memory access, when
+any of these holds at the time it reaches the head of the queue:
+
+* ``tile_count`` is zero,
+* the named descriptor is not valid,
+* ``first_tile + tile_count`` exceeds 2^24,
+* any of the three regions below ends above 2^40,
+* any two of the three regions overlap.
+
+The regions are those that the barrier addresses, with groups ``g0 =
+first_tile / 64`` and ``g1 = (first_tile + tile_count - 1) / 64``:
+
+==================  ==========================================================
+region              byte range
+==================  ==========================================================
+tile data           ``tile_base + 256 first_tile`` up to ``tile_base + 256 (first_tile + tile_count)``
+depth metadata      ``depth_meta_base + 32 g0`` up to ``depth_meta_base + 32 (g1 + 1)``
+color metadata      ``color_meta_base + 64 g0`` up to ``color_meta_base + 64 (g1 + 1)``
+==================  ==========================================================
+
+The descriptor is copied into the queue entry in the cycle the command is
+accepted. A later register write never changes a queued barrier.
+
+Depth tile formats
+------------------
+
+Each tile has a 4-bit depth metadata code. In a group's metadata beat, tile
+``64 g + i`` has its code in bits ``4 i + 3`` to ``4 i``.
+
+======  ===========  ==============  =================================================
+code    kind         beats read      decoded texel
+======  ===========  ==============  =================================================
+0       clear        0               ``{8'h00, clear_value}``
+1       one plane    1               plane 0 at every pixel
+2 to 4  2 to 4       2               the plane that the pixel's index selects
+        planes
+5       raw          8               the 32-bit container as stored
+6 to 15 reserved     0               none; the tile is left as it is and the barrier
+                                     completes with an error
+======  ===========  ==============  =================================================
+
+The data of a tile is taken as one little-endian bit string, beat ``b``
+holding bits ``256 b + 255`` to ``256 b``.
+
+Plane tiles
+~~~~~~~~~~~
+
+Plane ``p`` occupies bits ``96 p + 95`` to ``96 p``, for ``p`` = 0 to 3. Its
+fields are two's complement fixed point with 16 fraction bits:
+
+==========  ==========  ======================================
+bits        field       format
+==========  ==========  ======================================
+39:0        ``A``       signed, 24 integer bits (Q24.16)
+67:40       ``B``       signed, 12 integer bits (Q12.16), per pixel in x
+95:68       ``C``       signed, 12 integer bits (Q12.16), per pixel in y
+==========  ==========  ======================================
+
+The plane index of pixel ``(x, y)``, with ``i = 8 y + x``, is bits
+``384 + 2 i + 1`` to ``384 + 2 i``. A one-plane tile has one beat, so its
+planes 1 to 3 and its index map do not exist, and every pixel uses plane 0.
+In a two-beat tile all four plane fields and the map are present, and an index
+selects its plane whatever the code says (an index of 3 in a two-plane tile
+decodes with the bits that stand in plane 3's place).
+
+The depth of pixel ``(x, y)`` on plane ``p`` is exact:
+
+``z = clamp((A + B x + C y + 2^15) >> 16, 0, 2^24 - 1)``
+
+with ``x`` and ``y`` from 0 to 7, the sum taken without overflow (42 bits
+signed are enough) and ``>>`` an arithmetic shift. The texel is ``{8'h00,
+z[23:0]}``.
+
+Example: ``A = 0x00_1000_8000`` (4096.5), ``B = 0x0010000`` (1.0), ``C =
+-0x0008000`` (-0.5). Pixel (3, 5) gives 4096.5 + 3 - 2.5 = 4097.0, and with
+the rounding half added, ``z = 4097``. Pixel (0, 1) gives 4096.0 plus the
+half, so ``z = 4096``.
+
+Raw tiles
+~~~~~~~~~
+
+Beat ``y`` holds row ``y``, and pixel ``(x, y)`` is bits ``32 x + 31`` to
+``32 x`` of that beat. All 32 bits of the container are kept, so a raw tile
+may carry a nonzero top byte.
+
+Gradient code
+-------------
+
+The encoder works on the 64 decoded texels ``T(x, y)``, 32 bits each. The tile
+is split into four 4x4 blocks, block ``k`` covering ``x`` from ``4 (k mod 2)``
+and ``y`` from ``4 (k / 2)``. Inside a block, with local coordinates ``(u,
+v)``:
+
+* ``(0, 0)`` is the block base, stored as it is in 32 bits,
+* on the first row (``v = 0``), the prediction is the texel to the left,
+* in the first column (``u = 0``), the prediction is the texel above,
+* elsewhere the prediction is the median edge detector of the left ``a``, the
+  above ``b`` and the upper-left ``c`` texels: ``min(a, b)`` if ``c >= max(a,
+  b)``, ``max(a, b)`` if ``c <= min(a, b)``, and ``a + b - c`` otherwise. All
+  comparisons are unsigned 32-bit, and ``a + b - c`` then lies between ``a``
+  and ``b``.
+
+Predictions never cross a block edge. The residual ``r = (T - prediction) mod
+2^32`` is read as signed and zigzag coded, ``z = (r << 1) xor (r >>> 31)``, so
+that small residuals of either sign give small codes. The width ``w_k`` of
+block ``k`` is the bit length of its largest code (0 when all 15 are zero, 32
+at most).
+
+The coded tile is a little-endian bit string, bit ``n`` in sector ``n / 256``
+at bit ``n mod 256`` of that sector's beat:
+
+* bits 23 to 0 hold the header, ``w_k`` in bits ``6 k + 5`` to ``6 k``,
+* then every texel in raster order (``y`` from 0 to 7, ``x`` from 0 to 7), each
+  as a field written least significant bit first: 32 bits for a block base and
+  ``w_k`` bits of its code otherwise.
+
+The length is ``N = 152 + 15 (w_0 + w_1 + w_2 + w_3)`` bits, and the tile
+takes ``S = ceil(N / 256)`` sectors of 32 bytes, with the bits above ``N``
+zero. When ``S`` is 8 or more (``N > 1792``) the tile is written raw instead:
+8 sectors, sector ``y`` holding row ``y`` of texels as in a raw depth tile.
+
+Rows are stored in raster order, rather than block by block, so that the
+packer appends one row of fields each cycle at a running offset.
+
+Example: a clear tile has every code zero, so ``N = 152`` and ``S = 1``. The
+sustained workload's plane tiles, with gradients near one unit a pixel, give
+widths of 2 to 3 and three or four sectors. Noise in the top byte of a raw
+tile drives every width to 32, ``N = 2072``, and the tile is written raw.
+
+Color metadata byte
+~~~~~~~~~~~~~~~~~~~
+
+===========  =====================================================
+bits         meaning
+===========  =====================================================
+3:0          sector count, 1 to 8
+7:4          mode: 1 gradient code, 2 raw
+===========  =====================================================
+
+So a gradient tile of ``S`` sectors has byte ``0x10 + S`` and a raw tile
+``0x28``. A tile left as it was, because of an error, gets no byte (its
+strobe is low).
+
+Memory access
+-------------
+
+All bursts are INCR with 32-byte beats (``AxSIZE`` = 5), ``AxCACHE`` =
+``0011``, ``AxPROT`` = ``000`` and ``AxLOCK`` = 0. Each slice uses one AXI ID
+on its side's port, equal to its slice index, so its reads return in order and
+its write responses come back in order.
+
+=====================  ======  ===================================  ============
+access                 beats   address                              strobes
+=====================  ======  ===================================  ============
+depth metadata read    1       ``depth_meta_base + 32 g``
+tile read              1, 2, 8 ``tile_base + 256 t``
+tile write             ``S``   ``tile_base + 256 t``                all set
+color metadata write   2       ``color_meta_base + 64 g``           one a tile
+=====================  ======  ===================================  ============
+
+Slices 0 and 1 (``u_slice_sw``, ``u_slice_nw``) use manager port 0 and slices
+2 and 3 (``u_slice_se``, ``u_slice_ne``) use manager port 1.
+
+Errors
+------
+
+Errors never stop a barrier. Each one marks the barrier, which then completes
+in its turn with ``bar_done_error`` set.
+
+====================================  ================================================
+event                                 effect
+====================================  ================================================
+command fault (see Barrier command)   no access at all
+depth metadata read error             the group is skipped: no tile read, write or
+                                      metadata write
+tile read error                       the tile is not written and its strobe is low
+reserved depth code                   the tile is not read or written, strobe low
+tile write error                      the tile's strobe is low (its data may have
+                                      been written)
+color metadata write error            none besides the flag
+====================================  ================================================
+
+A read or write error is any response other than OKAY.
+
+Slice
+-----
+
+A slice is one clock domain on the gated ``clk`` from its root gate, with a
+synchronous reset ``rst_n``. Every port is registered inside the slice, and
+every link direction flows under credits, so no ready travels the length of
+the spine.
+
+Link protocol
+~~~~~~~~~~~~~
+
+==============  =============================================================
+signal group    rule
+==============  =============================================================
+``in_*``        one beat in each cycle that ``in_valid`` is high. ``in_kind``
+                is 0 for a job message, 1 for read data with OKAY, 2 for read
+                data with an error response. ``in_last`` marks a burst's last
+                beat and is set on a job message.
+``in_credit``   a one-cycle pulse when the slice has taken the job message from
+                its job register. The spine starts with one job credit. Read
+                data needs no credit, because the slice reserves room in its
+                32-beat input FIFO for every beat of a read before issuing it.
+``req_*``       one read request in each cycle that ``req_valid`` is high,
+                ``req_len`` being the beat count minus one. The slice starts
+                with ``REQ_CREDITS`` = 4 and spends one a request.
+``req_credit``  returns one request credit a cycle.
+``out_*``       one write beat in each cycle that ``out_valid`` is high.
+                ``out_addr`` and ``out_len`` are valid with ``out_first``. A
+                burst starts only when the slice holds a credit for every one
+                of its beats and has all its beats buffered, so its beats
+                follow each other without a gap.
+``out_credit``  returns one beat credit a cycle. The slice starts with
+                ``OUT_CREDITS`` = 16.
+``rsp_*``       one write response a cycle, in the order the bursts left.
+``st_*``        ``st_busy`` is high from the job message to the done event.
+                ``st_done`` is a one-cycle event, with ``st_done_seq`` the
+                job's sequence bit and ``st_error`` high if anything in the
+                job failed.
+==============  =============================================================
+
+Job message
+~~~~~~~~~~~
+
+============  =====================  =========================================
+bits          field                  meaning
+============  =====================  =========================================
+31:0          ``tile_base``          address bits 39:8
+66:32         ``depth_meta_base``    address bits 39:5
+100:67        ``color_meta_base``    address bits 39:6
+124:101       ``clear_value``        depth of a clear tile
+125           ``sequence``           returned with the done event
+126           ``empty``              the slice has no group; it answers at once
+127           reserved, zero
+151:128       ``first_tile``         the barrier's first tile
+175:152       ``last_tile``          the barrier's last tile
+193:176       ``first_group``        the slice's first group
+211:194       ``last_group``         the slice's last group
+255:212       reserved, zero
+============  =====================  =========================================
+
+The slice converts groups ``first_group``, ``first_group + 4`` and so on up to
+``last_group``, and inside them only tiles from ``first_tile`` to
+``last_tile``. Tiles outside the range are neither read nor written, and their
+color metadata strobes stay low.
+
+Units
+~~~~~
+
+=================  ===========================================================
+unit               work
+=================  ===========================================================
+link input         input registers, the 32-beat read-data FIFO, the job
+                   register and the dispatch of each beat to the metadata
+                   logic or the converter, in the order the reads were issued
+metadata logic     window of 32 groups (2,048 tiles): metadata fetch into the
+                   depth metadata SRAM, tile read requests, write response
+                   count, color metadata gathering in its SRAM and publishing,
+                   done and error
+converter          plane decoder, sizing pass, ping-pong staging in two
+                   64x256 SRAMs, prediction and packing pass
+link output        write buffer, tile bursts and metadata bursts under credit,
+                   output registers
+=================  ===========================================================
+
+The converter takes one tile every 8 cycles, whatever its kind. Each tile
+passes twice over its rows. As the decoder writes a row to staging, the sizing
+pass predicts it and updates the block widths, so the widths and the raw
+decision are known when the last row is written. The second pass reads the
+rows back from staging, predicts again and packs each row at its running
+offset, or passes the row through unchanged for a raw tile. The two staging
+SRAMs alternate by tile: while the decoder writes one tile into one SRAM, the
+packer reads the previous tile from the other.
+
+Converter interface
+~~~~~~~~~~~~~~~~~~~
+
+The converter (``dcr_convert``) sits between the link input and the link
+output, on valid and ready handshakes.
+
+===================  ====  ===================================================
+signal               dir   meaning
+===================  ====  ===================================================
+``tile_valid``       in    a tile command
+``tile_ready``       out
+``tile_code[2:0]``   in    0 clear, 1 to 4 planes, 5 raw
+``tile_index[23:0]`` in    tile number, passed to the output
+``tile_clear[23:0]`` in    clear value
+``beat_valid``       in    a data beat of the oldest tile that still needs one
+``beat_ready``       out
+``beat_data[255:0]`` in
+``beat_error``       in    the beat came with an error response
+``pack_valid``       out   a beat of a converted tile
+``pack_ready``       in
+``pack_first``       out
+``pack_last``        out
+``pack_data[255:0]`` out
+``pack_index[23:0]`` out   held for the whole tile
+``pack_sectors[3:0]`` out  1 to 8, held for the whole tile
+``pack_raw``         out   held for the whole tile
+``pack_error``       out   some beat of the tile had an error; the link output
+                           drops the tile's beats and writes nothing
+===================  ====  ===================================================
+
+A tile command is followed by exactly as many beats as its code reads (0, 1,
+2 or 8). The converter emits ``pack_sectors`` beats for every tile, in the
+order the tiles came in.
+
+Tile latency
+~~~~~~~~~~~~
+
+The latency bound is three tile times plus 8 cycles, 32 cycles at 8 lanes,
+from the last beat of a tile arriving at the slice's pins to the first beat of
+its write leaving them, with the output never held back. A clear tile, which
+has no beat, counts from the cycle its metadata code is read. The expected
+path at 8 lanes:
+
+=====================================================  ======
+step                                                   cycles
+=====================================================  ======
+input register, FIFO, coefficient load                 3
+decode 8 rows into staging, sizing alongside           10
+read 8 rows, SRAM output register, predict, pack       12
+burst assembled in the write buffer, output register   3
+total                                                  28
+=====================================================  ======
+
+Because the widths are known before the second pass starts, a tile that codes
+to one sector is complete as soon as its last row is packed, as is a tile of
+seven. Every coded size from one to eight sectors has the same latency.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``LANES`` is the number of pixels that each converter stage handles a cycle.
+The design is built at 8 lanes, which the locked tile interval (8 cycles) and
+latency (32 cycles) goals assume. The first synthesis count is recorded in
+runs/.
+
+Spine
+-----
+
+The spine holds the barrier queue (four commands), the group dealer and job
+sender, the two AXI4 ports with their read data routing by ID and per-burst
+write arbitration between the two slices of a side, the AXI4-Lite register
+block on ``cfg_clk``, the pipeline flops of the slice links, the reset
+synchronizers and the root clock gates.
+
+Write bursts from the two slices of a side meet at the port with no idle cycle
+between them. Every handshake output (valid and ready) of the top is gated by
+its domain's synchronized reset, so it drops as soon as that reset is
+asserted.
+
+Clocks and resets
+-----------------
+
+``clk`` (709 ps) is the only clock input. ``cfg_clk`` is ``clk`` divided by
+two in the spine: a root clock gate whose enable toggles every cycle passes
+one ``clk`` pulse in two, so ``cfg_clk`` is high for half a ``clk`` period
+every 1,418 ps. Its toggle flop is reset only while both ``rst_n`` and
+``cfg_rst_n`` are asserted, so ``cfg_clk`` and ``cfg_clk_phase`` run on, in
+the same phase, through either reset alone. Only the toggle flop controls the
+``cfg_clk`` gate outside scan shift.
+
+Each slice, with its link stages in the spine, has its own root clock gate.
+The gate is open while the slice has a job, while its link stages hold
+anything, and while ``rst_n`` is asserted, so the synchronous resets inside
+take effect. ``rst_n`` must be held for at least 16 ``clk`` cycles. The
+register block's gate is not held open in reset.
+
+=========================  ====================================================
+reset                      effect
+=========================  ====================================================
+``rst_n`` alone            Empties the barrier queue and every slice and link
+                           stage. It is also the reset of both AXI4 manager
+                           interfaces, so transactions in flight are abandoned
+                           on both sides. Valid and ready outputs of the
+                           barrier and AXI4 ports drop in the cycle it is
+                           asserted. Descriptors and ``cfg_clk`` are not
+                           affected.
+``cfg_rst_n`` alone        Clears the register block: every descriptor becomes
+                           invalid. ``bar_cmd_ready`` drops as soon as it is
+                           asserted and stays low until the register block is
+                           out of reset, so no command can copy a descriptor
+                           while it is being cleared. A barrier in flight
+                           finishes with its copied descriptor.
+both                       everything, including the ``cfg_clk`` toggle flop
+=========================  ====================================================
+
+Test
+----
+
+Scan flops replace plain flops after the floorplan, and chains are stitched
+by location after global placement: 16 chains in each slice and 8 in the
+spine. Clock gates take ``scan_en`` as their test enable. ASAP7's scan flops
+have no asynchronous reset, so only the reset synchronizers use asynchronous
+resets, and they stay off the chains.
+
+Power
+-----
+
+The unit idles for most of a frame, so standard-cell idle power must stay
+within 15% of full-load power. The root gates stop each slice and its link
+stages when the slice has no job, and synthesis adds register-level clock
+gates.
