@@ -431,6 +431,39 @@ between them. Every handshake output (valid and ready) of the top is gated by
 its domain's synchronized reset, so it drops as soon as that reset is
 asserted.
 
+Rates and sizes
+---------------
+
+At 8 lanes a slice converts one tile (64 pixels) every 8 cycles, so four
+slices convert 32 pixels a cycle. On the sustained workload (two-beat plane
+tiles that code to 4 sectors) each write port carries 4 beats a tile for its
+two slices, which fills it, plus 2 color metadata beats for every 64-tile
+group. A port therefore moves 258 beats where 256 tiles' worth fit, and the
+unit converts at most 32 x 256 / 258 = 31.75 pixels a cycle. The target is
+31.5, measured without the first and last 1,024 tiles of the run. A surface
+of raw depth tiles is read-bound at 16 pixels a cycle, because each tile
+reads 8 beats.
+
+The input FIFO holds 32 beats. A slice reads 2 beats a tile on the workload,
+so it needs 0.25 beats in flight a cycle, and 32 beats of reserved room cover
+a memory round trip of up to 128 cycles. The workload uses 100.
+
+A pipeline stage at the slow corner has about 525 ps for logic and wire:
+
+=============================================  ======
+item                                           ps
+=============================================  ======
+period                                         709
+setup uncertainty                              20
+scan flop clock-to-output and setup (SDFHx1)   about 133
+5% derate                                      about 30
+left for logic and wire                        about 525
+=============================================  ======
+
+The SRAMs' access time (218 ps, typical only, so derated by 10%) leaves too
+little for the predictor's compare-select in the same cycle, so staging read
+data is registered first.
+
 Clocks and resets
 -----------------
 

@@ -1,0 +1,250 @@
+Design review
+=============
+
+Before design work the plan was read against the requirements by people who
+had no part in writing it. They worked concrete cases through it and kept only
+faults that they could show with a failing case. A second reading of the plan
+later added cases S1 to S4. The table keeps each case, its severity, the fix
+that the specification now carries, and the test or run that must show the fix
+holding. The state column says whether that test or run has been seen to pass,
+and in which run.
+
+Bench runs are named by their plusargs: ``top`` is the top-level testbench
+(design.json) and ``slice`` the slice testbench (designs/dcr_slice.json).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - 1
+     - A barrier of tiles 0 to 63 gives work only to slice 0. With done as an
+       event the spine waits for the other three for ever; with done as a
+       level the previous barrier's done completes the new one before any
+       tile is read.
+     - high
+     - Every barrier sends a job to all four slices, possibly empty, with a
+       sequence bit. Each slice sends one done event with that bit after its
+       last write response, or at once for an empty job. The spine counts
+       four.
+     - top ``test=ranges``: 1 tile, 10 from tile 60, 64 at tile 64 and 192
+       tiles, each straight after a long barrier, asserting that the
+       completion follows the last write response.
+     - open
+   * - 2
+     - Job messages and read data shared one credit pool. With more than 32
+       groups a slice, a job waits at the FIFO head for a window slot while
+       the group that would free it waits behind it, and RREADY falls for
+       the other slice of the port too.
+     - high
+     - One job message per slice per barrier, with its own credit. Read data
+       room is reserved in the slice FIFO when the read is issued, so R data
+       never backs up.
+     - top: a barrier of 8,448 tiles (33 groups a slice) with a 200-cycle
+       round trip completes with every byte right.
+     - open
+   * - 3
+     - Root gates closed while a slice has no job, which is the case in
+       reset, so slices never reset, and stale credits overfill the FIFO
+       after a mid-traffic reset.
+     - high
+     - Every slice root gate is held open while ``rst_n`` is asserted,
+       ``rst_n`` lasts at least 16 cycles, and every valid and credit flop in
+       the links is reset.
+     - Four-state simulation from X of every slice output after reset; top
+       ``test=reset_core`` with a barrier in the first cycle after release.
+     - open
+   * - 4
+     - ``rst_n`` falls inside a write burst while the crossbar is not reset;
+       the next burst completes the old one. Synchronously reset handshake
+       flops also complete one transfer more.
+     - high
+     - ``rst_n`` is the reset of both AXI4 interfaces. Every valid and ready
+       output is gated by its domain's synchronized reset and drops as soon
+       as reset is asserted.
+     - top ``test=reset_core``: ``rst_n`` at random points within bursts,
+       with AXI4 protocol assertions, then a barrier in the first cycle
+       after release, checked byte by byte.
+     - open
+   * - 5
+     - With 24-bit texels the raw path is dead, and if reachable its re-read
+       of staging collides with decoder writes at 8 lanes.
+     - high
+     - The encoder works on 32-bit texels and raw tiles keep their
+       containers, so a noisy raw tile can exceed 8 sectors. The raw
+       decision is made in the sizing pass, before the second pass reads the
+       rows, so the raw path reads staging once like any tile.
+     - slice ``test=workload``: every fourth tile a noisy raw tile among
+       plane tiles, asserting the 8-cycle interval and each tile's latency.
+     - open
+   * - 6
+     - The spine was sized for 1,700 wires, but all four links cross where
+       it leaves the south band: 2,700 signals, 92% of the M5 and M7 tracks
+       of an 80 um spine.
+     - high
+     - The spine is about 125 um wide, from that cut at 60% track use, and
+       the die about 410 by 420 um.
+     - Top floorplan with the four abstracts and global route, reading M5
+       and M7 use in the spine's southern gcells.
+     - open
+   * - 7
+     - Sized for 63% at synthesis, the slice would reach 72 to 80% after
+       scan, hold buffers, clock tree and repair.
+     - medium-high
+     - The outline is sized for 63% after scan, tree and repair (about 30%
+       growth).
+     - Slice flow through clock tree and repair, with utilization from the
+       floorplan check script.
+     - open
+   * - 8
+     - A block's first texel predicted from 0 needs a 25-bit residual for
+       depths of 2^23 and up, so no tile reaches half size.
+     - medium
+     - The block's first texel is a 32-bit base outside the block's width.
+     - Reference model unit tests; sector counts in the slice bench.
+     - open
+   * - 9
+     - At half size each port carries 258 beats where 256 fit, so 32 pixels
+       a cycle is out of reach. Raw inputs are read-bound at 16. The FIFO
+       had no stated round trip, and an idle cycle at each burst handover
+       loses a fifth of the rate.
+     - medium
+     - The workload, the 31.75 ceiling, the 31.5 target, the 32-beat FIFO
+       good to a 128-cycle round trip and gap-free burst handover are
+       stated.
+     - top ``test=workload`` printing ``pixels_per_cycle`` and the idle
+       write-data cycles.
+     - open
+   * - 10
+     - The register clock's phase started at the release of ``rst_n``, so
+       ``rst_n`` alone stopped or sped up ``cfg_clk`` while the register
+       block was running.
+     - medium
+     - The divider's toggle flop is reset only while both resets are
+       asserted.
+     - top ``test=reset_core``: a register read during ``rst_n`` alone, an
+       access in the first ``cfg_clk`` cycle after release, and an assertion
+       that ``cfg_clk_phase`` never pauses.
+     - open
+   * - 11
+     - Scan flop delays and derates leave about 525 ps a stage, not 600;
+       SLVT flops to win it back would make 21% of a slice SLVT.
+     - medium
+     - The budget is about 525 ps, and flops and clock buffers stay LVT or
+       RVT.
+     - Slow-corner timing of the placed slice with scan flops and derates,
+       and the SLVT share.
+     - open
+   * - 12
+     - Two metadata SRAMs side by side put one's pins against the other's
+       back, with no room for its nets or hold buffers.
+     - medium
+     - The staging SRAMs and the color metadata SRAM form one column; the
+       depth metadata SRAM stands clear with 10 um free on its pin side.
+     - The floorplan check of macro pin sides, and slice global route.
+     - open
+   * - 13
+     - The latency steps added to 35 cycles against 32, and a clear tile has
+       no last beat to count from.
+     - medium
+     - A cycle table of about 28 cycles, and a clear tile counted from the
+       cycle its metadata code is read.
+     - slice ``test=workload``: latency of lone plane, clear and raw tiles.
+     - open
+   * - 14
+     - A descriptor rewritten, or half of a base written, while a queued
+       barrier names it changes that barrier's addresses.
+     - medium
+     - The spine copies the descriptor into the queue entry at accept.
+     - top: a descriptor write in the cycle after a command is accepted.
+     - open
+   * - 15
+     - The kit's SRAM models OR new data into the old word, and the 64x256
+       ships only a stub, so reused metadata slots read old and new codes
+       combined.
+     - low
+     - The project's own SRAM models overwrite, and color metadata bytes are
+       gathered into whole words before they are written.
+     - Two barriers over the same window slots.
+     - open
+   * - 16
+     - A command that completes at once with an error could overtake the
+       barrier still running.
+     - low
+     - Completions leave in queue order.
+     - top: an invalid command queued behind a long barrier.
+     - open
+   * - 17
+     - The number of AXI IDs a slice uses was not stated, and the in-order
+       FIFO and response count rely on in-order return.
+     - low
+     - Each slice uses one ID, its slice index, on its side's port.
+     - AXI4 ordering assertions in the top bench's memory model.
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - S1
+     - A barrier of tiles 100 to 109 gives slice 1 group 1, but the job held
+       only group numbers, so the slice rewrote all 64 tiles of the group,
+       destroying depth tiles outside the range.
+     - high
+     - The job message carries the barrier's first and last tile, and the
+       slice neither reads, writes nor strobes metadata for a tile outside
+       them.
+     - slice and top: a barrier from tile 100, count 10, changes only those
+       tiles and their metadata bytes.
+     - open
+   * - S2
+     - ``cfg_rst_n`` alone falls near a ``cfg_clk`` edge. The synchronously
+       reset descriptor bits clear on different edges, and a command
+       accepted in between copies a valid descriptor with a cleared base.
+     - high
+     - ``bar_cmd_ready`` drops as soon as ``cfg_rst_n`` is asserted and
+       stays low until the register block is out of reset. The register
+       block's reset assertion is synchronized so that its flops clear only
+       after the command port has closed.
+     - top ``test=reset_cfg``: ``cfg_rst_n`` alone during a running barrier
+       and register traffic, a command offered throughout.
+     - open
+   * - S3
+     - An isolated tile that codes to one sector could leave only when its
+       last row was packed, about 35 cycles after its last beat, because the
+       plan sized and packed in two passes after staging.
+     - medium
+     - The sizing pass runs as the decoder writes rows to staging, so the
+       second pass packs at known offsets and every coded size completes
+       together. The review of this change found no new case: staging is
+       still read once a tile, and the rows are no longer held in flops.
+     - slice ``test=workload``: latency of an isolated tile of each coded
+       size from 1 to 8 sectors and raw.
+     - open
+   * - S4
+     - Holding every root gate open in reset also opens the ``cfg_clk``
+       gate, so ``rst_n`` alone doubles the register clock and a register
+       write can be taken twice.
+     - medium
+     - Only the slice gates are held open in reset. Outside scan shift, the
+       ``cfg_clk`` gate follows its toggle flop alone.
+     - top ``test=reset_core``: ``cfg_clk`` period checked by assertion
+       during ``rst_n`` alone, with register traffic.
+     - open
