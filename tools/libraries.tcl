@@ -1,0 +1,17 @@
+# Slow-corner cell libraries and macros for synthesis and its reference
+
+set platform $env(FLOW_HOME)/platforms/asap7
+
+# LVT and RVT only. SLVT is kept for the slowest paths after placement.
+set cell_libs {}
+foreach flavor {RVT LVT} {
+    lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+    foreach group {INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120} {
+        lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $flavor].lib.gz
+    }
+}
+
+set level_macros {
+    slice {fakeram7_64x256 fakeram7_256x32 fakeram_256x64}
+    top {}
+}
