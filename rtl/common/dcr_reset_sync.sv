@@ -1,0 +1,21 @@
+// Reset synchronizer: asynchronous assertion, release after two clock edges
+
+module dcr_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_n_sync
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  assign rst_n_sync = stages[1];
+
+endmodule
