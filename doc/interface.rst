@@ -43,7 +43,10 @@ port                      dir   width  meaning
 ``bar_cmd_ready``         out   1      the queue has a free entry and neither
                                        reset is asserted
 ``bar_cmd_data``          in    128    command word
-``bar_done_valid``        out   1      completion valid, held until taken
+``bar_done_valid``        out   1      completion valid, held until taken.
+                                       One completion is held, so the next
+                                       barrier completes only after it is
+                                       taken
 ``bar_done_ready``        in    1
 ``bar_done_tag``          out   16     the command's tag
 ``bar_done_error``        out   1      the barrier had an error
@@ -98,9 +101,10 @@ signal             dir   width  value or meaning
 
 The unit always accepts R and B (``rready`` and ``bready`` are high outside
 reset), because every read has room reserved and every write response has its
-place in a slice's count. A write burst's W beats follow its AW without a gap
-when the crossbar accepts them. AW may be issued before, with or after the
-first W beat; the unit issues AW no later than the first W beat.
+place in a slice's count. A response whose ID belongs to neither slice of the
+port is dropped. A write burst's W beats follow each other without a gap when
+the crossbar accepts them. AW leaves at least one cycle before the burst's
+first W beat, and up to four AWs may run ahead of their data.
 
 AXI4-Lite subordinate port (``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,9 +148,12 @@ read-only bits ignore writes and read as zero unless given.
 register                    offset  kind  content
 ==========================  ======  ====  ===================================
 ``ID``                      0x000   RO    ``0x44435201``
-``STATUS``                  0x004   RO    bits 2:0 queued commands (0 to 4),
-                                          bit 8 a barrier is running
-``DONE_COUNT``              0x008   RO    barriers completed since ``rst_n``
+``STATUS``                  0x004   RO    bits 2:0 commands held, the
+                                          running one included (0 to 4),
+                                          bit 8 jobs are sent and not all
+                                          done
+``DONE_COUNT``              0x008   RO    barriers whose completion has been
+                                          taken since ``rst_n``
 ``ERROR_COUNT``             0x00C   RO    of which with an error
 ``DESC_TILE_LO`` (d)        0x100   RW    tile base bits 31:8 in bits 31:8
 ``DESC_TILE_HI`` (d)        0x104   RW    tile base bits 39:32 in bits 7:0
@@ -162,7 +169,8 @@ register                    offset  kind  content
 
 Descriptor ``d`` (0 to 3) lies at ``0x20 d`` above the offsets given for it.
 ``cfg_rst_n`` clears every descriptor register. ``DONE_COUNT`` and
-``ERROR_COUNT`` wrap, and ``rst_n`` clears them and ``STATUS``.
+``ERROR_COUNT`` wrap, and ``rst_n`` clears them and ``STATUS``. Address bits
+1:0 are ignored, so registers are decoded by word.
 
 Where requests meet
 -------------------
@@ -193,8 +201,10 @@ register access in the first ``cfg_clk``  served normally
 cycle after ``cfg_rst_n`` is released
 register access while ``rst_n`` alone is   served normally; ``cfg_clk`` keeps
 asserted                                   its rate and phase
-command in the first cycle after a reset   accepted if the queue has room
-ends
+command in the first cycles after           accepted from the fourth cycle
+``rst_n`` is released                      after release at the pin (two in the
+                                           reset synchronizer, two in the
+                                           spine's reset copy)
 AXI error response                         see the specification, Errors
 invalid command queued behind a running    completes after that barrier, in
 barrier                                    queue order

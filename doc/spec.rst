@@ -48,10 +48,12 @@ turn:
    back to the same address as a burst of 1 to 8 beats,
 3. once every tile write of the group has its response, writes the group's
    color metadata as one two-beat burst, with a byte strobe set for each tile
-   that was converted without error.
+   that was converted without error. The burst is written even when no strobe
+   is set, and the data of a byte whose strobe is low is zero.
 
 A slice sends one done event after the response to its last color metadata
-write, or at once for an empty job. The spine completes the barrier when it
+write, or at once for an empty job. The sequence bit toggles with each
+completion, command faults included. The spine completes the barrier when it
 has counted four done events carrying the barrier's sequence bit. Barriers run
 one at a time and complete in the order they were accepted.
 
@@ -275,8 +277,9 @@ signal group    rule
 ==============  =============================================================
 ``in_*``        one beat in each cycle that ``in_valid`` is high. ``in_kind``
                 is 0 for a job message, 1 for read data with OKAY, 2 for read
-                data with an error response. ``in_last`` marks a burst's last
-                beat and is set on a job message.
+                data with an error response. Kind 3 is reserved and taken as
+                read data with an error. ``in_last`` marks a burst's last beat
+                and is set on a job message.
 ``in_credit``   a one-cycle pulse when the slice has taken the job message from
                 its job register. The spine starts with one job credit. Read
                 data needs no credit, because the slice reserves room in its
@@ -296,7 +299,8 @@ signal group    rule
 ``st_*``        ``st_busy`` is high from the job message to the done event.
                 ``st_done`` is a one-cycle event, with ``st_done_seq`` the
                 job's sequence bit and ``st_error`` high if anything in the
-                job failed.
+                job failed. For an empty job ``st_busy`` is high for the two
+                cycles from taking the job to the done event.
 ==============  =============================================================
 
 Job message
@@ -310,7 +314,8 @@ bits          field                  meaning
 100:67        ``color_meta_base``    address bits 39:6
 124:101       ``clear_value``        depth of a clear tile
 125           ``sequence``           returned with the done event
-126           ``empty``              the slice has no group; it answers at once
+126           ``empty``              the slice has no group; it answers at once,
+                                     and the group fields are don't care
 127           reserved, zero
 151:128       ``first_tile``         the barrier's first tile
 175:152       ``last_tile``          the barrier's last tile
@@ -322,7 +327,14 @@ bits          field                  meaning
 The slice converts groups ``first_group``, ``first_group + 4`` and so on up to
 ``last_group``, and inside them only tiles from ``first_tile`` to
 ``last_tile``. Tiles outside the range are neither read nor written, and their
-color metadata strobes stay low.
+color metadata strobes stay low. The spine guarantees ``first_tile <=
+last_tile`` and, for a job that is not empty, ``first_group <= last_group``
+with both equal to the slice index modulo 4.
+
+A slice reads depth metadata up to three groups ahead of the tiles it is
+converting, so its metadata reads and tile reads interleave on ``req_*`` in an
+order that the specification leaves free. Reads return in the order they were
+issued.
 
 Units
 ~~~~~
@@ -378,8 +390,9 @@ signal               dir   meaning
 ``pack_index[23:0]`` out   held for the whole tile
 ``pack_sectors[3:0]`` out  1 to 8, held for the whole tile
 ``pack_raw``         out   held for the whole tile
-``pack_error``       out   some beat of the tile had an error; the link output
-                           drops the tile's beats and writes nothing
+``pack_error``       out   some beat of the tile had an error, held for the
+                           whole tile; the link output drops the tile's beats
+                           and writes nothing
 ===================  ====  ===================================================
 
 A tile command is followed by exactly as many beats as its code reads (0, 1,

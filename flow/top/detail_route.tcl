@@ -1,0 +1,20 @@
+# Top detailed route, to M7 only
+
+source [file dirname [info script]]/load.tcl
+set ::clock_tree_built 1
+load_stage 5_global_route
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $results/reports/route_drc.rpt -verbose 1
+
+filler_placement $::platform_fillers
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 > $results/reports/route_paths.txt
+save_stage 6_detail_route

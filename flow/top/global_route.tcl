@@ -1,0 +1,72 @@
+# Top global route, repair on routed estimates, and the spine's cut
+
+source [file dirname [info script]]/load.tcl
+set ::clock_tree_built 1
+load_stage 4_cts
+set_platform_dont_use
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $results/reports/congestion_first.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $results/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Spine cut
+# Every route guide on M5 or M7 that crosses a horizontal line through the
+# spine counts as one wire through that cut, against the tracks of the
+# spine's width on that layer.
+set block [ord::get_db_block]
+set west_edge 0
+set east_edge [[$block getDieArea] xMax]
+set band_top [[$block getDieArea] yMax]
+foreach slice [slice_instances] {
+  set box [$slice getBBox]
+  if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+  set band_top [expr {min($band_top, [$box yMin])}]
+}
+set cuts [list band_top $band_top south_pins [expr {$band_top + [dbu 91.5]}] \
+  channel [expr {$band_top + [dbu 185.0]}]]
+
+set tech [[ord::get_db] getTech]
+set report [open $results/reports/spine_cut.txt w]
+puts $report [format "spine from x %.1f to %.1f um" [um $west_edge] [um $east_edge]]
+puts $report [format "%-12s %8s %6s %6s %7s" cut y_um layer wires tracks]
+foreach {name y} $cuts {
+  foreach layer_name {M5 M7} {
+    set layer [$tech findLayer $layer_name]
+    set wires 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} { continue }
+      foreach guide [$net getGuides] {
+        if {[$guide getLayer] ne $layer} { continue }
+        set box [$guide getBox]
+        if {[$box yMin] < $y && [$box yMax] > $y && [$box xMax] > $west_edge && [$box xMin] < $east_edge} {
+          incr wires
+        }
+      }
+    }
+    set tracks [expr {int(($east_edge - $west_edge) / double([$layer getPitch]))}]
+    puts $report [format "%-12s %8.1f %6s %6d %7d  %5.1f%%" $name [um $y] $layer_name $wires $tracks \
+      [expr {100.0 * $wires / $tracks}]]
+  }
+}
+close $report
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 > $results/reports/global_route_paths.txt
+save_stage 5_global_route
