@@ -130,7 +130,7 @@ fields are two's complement fixed point with 16 fraction bits:
 ==========  ==========  ======================================
 bits        field       format
 ==========  ==========  ======================================
-39:0        ``A``       signed, 24 integer bits (Q24.16)
+39:0        ``A``       unsigned, 24 integer bits (Q24.16)
 67:40       ``B``       signed, 12 integer bits (Q12.16), per pixel in x
 95:68       ``C``       signed, 12 integer bits (Q12.16), per pixel in y
 ==========  ==========  ======================================
@@ -147,8 +147,10 @@ The depth of pixel ``(x, y)`` on plane ``p`` is exact:
 ``z = clamp((A + B x + C y + 2^15) >> 16, 0, 2^24 - 1)``
 
 with ``x`` and ``y`` from 0 to 7, the sum taken without overflow (42 bits
-signed are enough) and ``>>`` an arithmetic shift. The texel is ``{8'h00,
-z[23:0]}``.
+signed are enough, ``A`` being zero-extended) and ``>>`` an arithmetic shift.
+The texel is ``{8'h00, z[23:0]}``. Both clamps can apply: a plane that starts
+near the top of the depth range and rises leaves it at ``2^24 - 1``, and one
+that starts near zero and falls is held at 0.
 
 Example: ``A = 0x00_1000_8000`` (4096.5), ``B = 0x0010000`` (1.0), ``C =
 -0x0008000`` (-0.5). Pixel (3, 5) gives 4096.5 + 3 - 2.5 = 4097.0, and with
@@ -395,9 +397,10 @@ signal               dir   meaning
                            and writes nothing
 ===================  ====  ===================================================
 
-A tile command is followed by exactly as many beats as its code reads (0, 1,
-2 or 8). The converter emits ``pack_sectors`` beats for every tile, in the
-order the tiles came in.
+``tile_code`` is 0 to 5. A tile command is followed by exactly as many beats
+as its code reads (0, 1, 2 or 8), the first of them no earlier than the cycle
+after the command. The converter emits ``pack_sectors`` beats for every tile,
+in the order the tiles came in.
 
 Tile latency
 ~~~~~~~~~~~~
@@ -420,7 +423,9 @@ total                                                  28
 
 Because the widths are known before the second pass starts, a tile that codes
 to one sector is complete as soon as its last row is packed, as is a tile of
-seven. Every coded size from one to eight sectors has the same latency.
+seven. The first beat of every coded size leaves the converter within 23
+cycles of the tile's last input beat, and a raw tile's within 17, so every
+size from one to eight sectors keeps the bound.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
