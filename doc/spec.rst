@@ -203,10 +203,12 @@ zero. When ``S`` is 8 or more (``N > 1792``) the tile is written raw instead:
 Rows are stored in raster order, rather than block by block, so that the
 packer appends one row of fields each cycle at a running offset.
 
-Example: a clear tile has every code zero, so ``N = 152`` and ``S = 1``. The
-sustained workload's plane tiles, with gradients near one unit a pixel, give
-widths of 2 to 3 and three or four sectors. Noise in the top byte of a raw
-tile drives every width to 32, ``N = 2072``, and the tile is written raw.
+Example: a clear tile has every code zero, so ``N = 152`` and ``S = 1``. A
+one-plane tile with a gradient of one unit a pixel in x gives codes of 2 on
+each block's first row and 0 elsewhere, widths of 2, ``N = 272`` and two
+sectors. The sustained workload's tiles have widths of 11 to 14 and code to
+four sectors. Noise in the top byte of a raw tile drives every width to 32,
+``N = 2072``, and the tile is written raw.
 
 Color metadata byte
 ~~~~~~~~~~~~~~~~~~~
@@ -291,7 +293,9 @@ signal group    rule
                 with ``REQ_CREDITS`` = 4 and spends one a request.
 ``req_credit``  returns one request credit a cycle.
 ``out_*``       one write beat in each cycle that ``out_valid`` is high.
-                ``out_addr`` and ``out_len`` are valid with ``out_first``. A
+                The other ``out_*`` signals are valid only with
+                ``out_valid``. ``out_addr`` and ``out_len`` are valid with
+                ``out_first``. A
                 burst starts only when the slice holds a credit for every one
                 of its beats and has all its beats buffered, so its beats
                 follow each other without a gap.
@@ -325,6 +329,11 @@ bits          field                  meaning
 211:194       ``last_group``         the slice's last group
 255:212       reserved, zero
 ============  =====================  =========================================
+
+A job message may arrive between any two beats of read data. The spine sends
+a slice its next job only after the done event of the previous one, and a
+slice accepts a job message in the first cycle after its ``rst_n`` is
+released.
 
 The slice converts groups ``first_group``, ``first_group + 4`` and so on up to
 ``last_group``, and inside them only tiles from ``first_tile`` to
@@ -407,9 +416,14 @@ Tile latency
 
 The latency bound is three tile times plus 8 cycles, 32 cycles at 8 lanes,
 from the last beat of a tile arriving at the slice's pins to the first beat of
-its write leaving them, with the output never held back. A clear tile, which
-has no beat, counts from the cycle its metadata code is read. The expected
-path at 8 lanes:
+its write leaving them, with the output never held back. A clear tile has no
+beat, and its only input is its code, so it counts from the arrival of its
+group's depth metadata beat at the pins. This is stricter than counting from
+the cycle the code is read inside the slice, and it can be measured at the
+pins. A group's codes are therefore taken straight from the arriving beat
+when the slice is waiting for them, rather than after the beat has been
+written to the depth metadata SRAM and read back. The expected path at 8
+lanes:
 
 =====================================================  ======
 step                                                   cycles
