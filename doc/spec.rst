@@ -97,8 +97,9 @@ depth metadata      ``depth_meta_base + 32 g0`` up to ``depth_meta_base + 32 (g1
 color metadata      ``color_meta_base + 64 g0`` up to ``color_meta_base + 64 (g1 + 1)``
 ==================  ==========================================================
 
-The descriptor is copied into the queue entry in the cycle the command is
-accepted. A later register write never changes a queued barrier.
+The command is written into the queue in the cycle after its handshake, with
+the descriptor contents as they were in the handshake cycle. A later register
+write never changes a queued barrier.
 
 Depth tile formats
 ------------------

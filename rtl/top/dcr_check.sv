@@ -60,6 +60,21 @@ module dcr_check (
     s0_valid <= desc_valid;
   end
 
+  // The job messages take their fields from copies of their own, which keeps
+  // the wide fan-out toward the four links off the adders below.
+  logic [23:0] job_first;
+  logic [23:0] job_last;
+  logic [31:0] job_tile;
+  logic [34:0] job_dmeta;
+  logic [33:0] job_cmeta;
+
+  always_ff @(posedge clk) begin
+    job_first <= first;
+    job_tile <= tile;
+    job_dmeta <= dmeta;
+    job_cmeta <= cmeta;
+  end
+
   // stage 1: range end
   logic [24:0] s1_end;
   logic        s1_fault;
@@ -70,13 +85,17 @@ module dcr_check (
   end
 
   // stage 2: last tile and the tile data region in 256-byte units
-  logic [23:0] s2_last;
+  logic [23:0] s1_last;
+  logic [17:0] s2_last_group;
   logic [32:0] s2_tile_start;
   logic [32:0] s2_tile_end;
   logic        s2_fault;
 
+  assign s1_last = s1_end[23:0] - 24'd1;
+
   always_ff @(posedge clk) begin
-    s2_last <= s1_end[23:0] - 24'd1;
+    s2_last_group <= s1_last[23:6];
+    job_last <= s1_last;
     s2_tile_start <= {1'b0, s0_tile} + {9'd0, s0_first};
     s2_tile_end <= {1'b0, s0_tile} + {8'd0, s1_end};
     s2_fault <= s1_fault || (s1_end[24] && (s1_end[23:0] != 24'd0));
@@ -95,7 +114,7 @@ module dcr_check (
   logic             s3_fault;
 
   assign group_first = s0_first[23:6];
-  assign group_last = s2_last[23:6];
+  assign group_last = s2_last_group;
 
   always_ff @(posedge clk) begin
     s3_dmeta_start_low <= {1'b0, s0_dmeta[17:0]} + {1'b0, group_first};
@@ -201,11 +220,11 @@ module dcr_check (
   end
 
   assign fault = s6_fault;
-  assign first_tile = s0_first;
-  assign last_tile = s2_last;
-  assign tile_base = s0_tile;
-  assign dmeta_base = s0_dmeta;
-  assign cmeta_base = s0_cmeta;
+  assign first_tile = job_first;
+  assign last_tile = job_last;
+  assign tile_base = job_tile;
+  assign dmeta_base = job_dmeta;
+  assign cmeta_base = job_cmeta;
   assign first_group = s3_first_group;
   assign last_group = s3_last_group;
   assign empty = s4_empty;

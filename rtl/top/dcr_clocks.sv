@@ -15,9 +15,11 @@ module dcr_clocks (
   output logic       cfg_clk_phase,
   output logic       spine_rst_n,
   output logic       command_rst_n,
+  output logic       done_rst_n,
   output logic [1:0] port_rst_n,
   output logic       cfg_rst_n_core,
   output logic       cfg_rst_n_sync,
+  output logic       cfg_rst_n_gate,
   output logic [3:0] slice_clk,
   output logic [3:0] slice_gate_open,
   output logic [3:0] slice_rst_n
@@ -41,6 +43,12 @@ module dcr_clocks (
     .rst_n_sync (command_rst_n)
   );
 
+  dcr_reset_sync u_done_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (done_rst_n)
+  );
+
   for (genvar p = 0; p < 2; p++) begin : g_port_reset
     dcr_reset_sync u_port_reset (
       .clk        (clk),
@@ -59,6 +67,13 @@ module dcr_clocks (
     .clk        (cfg_clk),
     .rst_n      (cfg_rst_n),
     .rst_n_sync (cfg_rst_n_sync)
+  );
+
+  // register port handshake gating, apart from the register block's reset tree
+  dcr_reset_sync u_cfg_reset_gate (
+    .clk        (cfg_clk),
+    .rst_n      (cfg_rst_n),
+    .rst_n_sync (cfg_rst_n_gate)
   );
 
   // The spine's own flops take the core reset one cycle after its

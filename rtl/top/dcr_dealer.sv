@@ -134,20 +134,46 @@ module dcr_dealer (
   assign bar_done_tag = done_tag_q;
   assign bar_done_error = done_error_q;
 
-  // counters, cleared by rst_n and left to wrap
+  // Counters, cleared by rst_n and left to wrap. Each keeps a flop that
+  // tells when its low half is all ones, so the high half needs no carry
+  // chain through the low one.
+  logic done_step;
+  logic error_step;
+  logic done_low_full_q;
+  logic error_low_full_q;
+
+  assign done_step = taken;
+  assign error_step = taken && done_error_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_count_q <= 32'd0;
       error_count_q <= 32'd0;
-    end else if (taken) begin
-      done_count_q <= done_count_q + 32'd1;
-      error_count_q <= error_count_q + {31'd0, done_error_q};
+      done_low_full_q <= 1'b0;
+      error_low_full_q <= 1'b0;
+    end else begin
+      if (done_step) begin
+        done_count_q[15:0] <= done_count_q[15:0] + 16'd1;
+        done_low_full_q <= (done_count_q[15:0] == 16'hFFFE);
+      end
+      if (done_step && done_low_full_q) begin
+        done_count_q[31:16] <= done_count_q[31:16] + 16'd1;
+      end
+      if (error_step) begin
+        error_count_q[15:0] <= error_count_q[15:0] + 16'd1;
+        error_low_full_q <= (error_count_q[15:0] == 16'hFFFE);
+      end
+      if (error_step && error_low_full_q) begin
+        error_count_q[31:16] <= error_count_q[31:16] + 16'd1;
+      end
     end
   end
 
   assign running = running_q;
   assign done_count = done_count_q;
   assign error_count = error_count_q;
+
+  low_full_flags : assert property (@(posedge clk) disable iff (!rst_n) (done_low_full_q == (done_count_q[15:0] == 16'hFFFF)) && (error_low_full_q == (error_count_q[15:0] == 16'hFFFF)));
 
   // job messages
   for (genvar s = 0; s < 4; s++) begin : g_job

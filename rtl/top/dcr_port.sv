@@ -5,6 +5,8 @@
 // robin and its slice and length are queued, so W follows the AW order burst
 // by burst and the next burst starts in the cycle after the last beat of the
 // one before. R and B are always taken and routed to the slice of their ID.
+// Every decision that a ready input takes part in is prepared in flops, so
+// the ready passes one or two gates before it fans out.
 
 module dcr_port #(
   parameter int PORT = 0
@@ -105,7 +107,7 @@ module dcr_port #(
   logic [1:0]       req_credit_q;
 
   for (genvar j = 0; j < 2; j++) begin : g_ar
-    dcr_fifo #(.WIDTH(44), .DEPTH(4)) u_fifo (
+    dcr_fifo #(.WIDTH(44), .DEPTH(4), .COPIES(1)) u_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
       .push      (req_valid[j]),
@@ -160,50 +162,61 @@ module dcr_port #(
   assign m_arid = ar_id_q ? ID1 : ID0;
   assign req_credit = req_credit_q;
 
-  // R and B are always taken once out of reset
+  // R and B are always taken once out of reset. The ready outputs have flops
+  // of their own, apart from the one that qualifies the responses.
   logic take_q;
+  logic rready_q;
+  logic bready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_q <= 1'b0;
+      rready_q <= 1'b0;
+      bready_q <= 1'b0;
     end else begin
       take_q <= 1'b1;
+      rready_q <= 1'b1;
+      bready_q <= 1'b1;
     end
   end
 
-  // read data, routed by ID
-  logic         r_valid_q;
-  logic [3:0]   r_id_q;
+  // read data, routed by ID as it is registered
+  logic [1:0]   r_valid_q;
   logic [1:0]   r_resp_q;
   logic         r_last_q;
   logic [255:0] r_data_q;
 
-  assign m_rready = take_q && rst_n_sync;
+  assign m_rready = rready_q && rst_n_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_valid_q <= 1'b0;
+      r_valid_q <= 2'b00;
     end else begin
-      r_valid_q <= m_rvalid && take_q;
+      r_valid_q[0] <= m_rvalid && take_q && (m_rid == ID0);
+      r_valid_q[1] <= m_rvalid && take_q && (m_rid == ID1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (m_rvalid) begin
-      r_id_q <= m_rid;
       r_resp_q <= m_rresp;
       r_last_q <= m_rlast;
       r_data_q <= m_rdata;
     end
   end
 
-  assign read_valid[0] = r_valid_q && (r_id_q == ID0);
-  assign read_valid[1] = r_valid_q && (r_id_q == ID1);
+  assign read_valid = r_valid_q;
   assign read_error = (r_resp_q != 2'b00);
   assign read_last = r_last_q;
   assign read_data = r_data_q;
 
   // writes
+
+  // W data selects: FIFO read pointers in nine groups of 32 lanes, the
+  // head's slice in eighteen groups of 16
+  localparam int COPIES = 9;
+  localparam int HEAD_COPIES = 18;
+  localparam int HEAD_PART = 16;
 
   logic [1:0]        beat_empty;
   logic [1:0]        beat_full;
@@ -215,7 +228,7 @@ module dcr_port #(
   logic [1:0]        aw_pop;
 
   for (genvar j = 0; j < 2; j++) begin : g_w
-    dcr_fifo #(.WIDTH(288), .DEPTH(16)) u_beats (
+    dcr_fifo #(.WIDTH(288), .DEPTH(16), .COPIES(COPIES)) u_beats (
       .clk       (clk),
       .rst_n     (rst_n),
       .push      (out_valid[j]),
@@ -226,7 +239,7 @@ module dcr_port #(
       .full      (beat_full[j])
     );
 
-    dcr_fifo #(.WIDTH(44), .DEPTH(16)) u_headers (
+    dcr_fifo #(.WIDTH(44), .DEPTH(16), .COPIES(2)) u_headers (
       .clk       (clk),
       .rst_n     (rst_n),
       .push      (out_valid[j] && out_first[j]),
@@ -239,49 +252,77 @@ module dcr_port #(
   end
 
   // burst headers
-  logic aw_load;
-  logic aw_pick;
-  logic aw_last_pick;
-  logic aw_valid_q;
+  logic        aw_load;
+  logic        aw_pick;
+  logic        aw_last_pick;
+  logic        aw_valid_q;
   logic [39:0] aw_addr_q;
   logic [3:0]  aw_len_q;
-  logic aw_id_q;
-  logic order_empty;
-  logic order_full;
-  logic order_head;
-  logic order_pop;
+  logic        aw_id_q;
 
   // The order queue holds the slice and length of each burst whose AW has
-  // gone. It shifts toward entry 0, so its head comes straight from flops and
-  // the W load decision stays short.
-  logic [3:0][4:0] order_q;
-  logic [3:0][4:0] order_shifted;
-  logic [2:0]      order_count;
-  logic [2:0]      order_count_next;
-  logic [1:0]      order_slot;
-  logic [3:0]      order_length;
+  // gone. It shifts toward entry 0, so its head comes straight from flops.
+  // The head's slice is kept again in one flop for each group of W lanes.
+  // aw_load and order_pop come from ready inputs, so the next state is
+  // prepared for each of them and they only pick.
+  logic [3:0][4:0]        order_q;
+  logic [3:0][4:0]        order_next;
+  logic [4:0]             order_entry;
+  logic [4:0]             order_tail;
+  logic [2:0]             order_count;
+  logic                   order_empty_q;
+  logic                   order_empty_next;
+  logic                   order_full_q;
+  logic [1:0]             pop_ready_q;
+  logic                   order_head;
+  logic [3:0]             order_length;
+  logic                   order_pop;
+  logic [HEAD_COPIES-1:0] order_head_copy;
 
-  assign order_empty = (order_count == 3'd0);
-  assign order_full = (order_count == 3'd4);
   assign order_head = order_q[0][4];
   assign order_length = order_q[0][3:0];
-  assign order_count_next = order_count + {2'd0, aw_load} - {2'd0, order_pop};
-  assign order_shifted = order_pop ? {5'd0, order_q[3:1]} : order_q;
-  assign order_slot = order_pop ? 2'(order_count - 3'd1) : 2'(order_count);
+  assign order_entry = {aw_pick, aw_head[aw_pick][3:0]};
 
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      order_tail[i] = (order_count == 3'(i));
+    end
+    order_tail[4] = (order_count == 3'd4);
+    for (int i = 0; i < 4; i++) begin
+      if (order_pop) begin
+        order_next[i] = (aw_load && order_tail[i + 1]) ? order_entry : ((i < 3) ? order_q[(i + 1) % 4] : 5'd0);
+      end else begin
+        order_next[i] = (aw_load && order_tail[i]) ? order_entry : order_q[i];
+      end
+    end
+  end
+
+  assign order_empty_next = !aw_load && (order_pop ? order_tail[1] : order_empty_q);
+
+  // Each beat FIFO pops under a flop of its own, so m_wready meets one gate
+  // before each of its loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_count <= 3'd0;
+      order_empty_q <= 1'b1;
+      order_full_q <= 1'b0;
+      pop_ready_q <= 2'b00;
     end else begin
-      order_count <= order_count_next;
+      pop_ready_q[0] <= !order_empty_next && !order_next[0][4];
+      pop_ready_q[1] <= !order_empty_next && order_next[0][4];
+      if (aw_load && !order_pop) begin
+        order_count <= order_count + 3'd1;
+      end else if (order_pop && !aw_load) begin
+        order_count <= order_count - 3'd1;
+      end
+      order_empty_q <= order_empty_next;
+      order_full_q <= !order_pop && (aw_load ? order_tail[3] : order_full_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    order_q <= order_shifted;
-    if (aw_load) begin
-      order_q[order_slot] <= {aw_pick, aw_head[aw_pick][3:0]};
-    end
+    order_q <= order_next;
+    order_head_copy <= {HEAD_COPIES{order_next[0][4]}};
   end
 
   always_comb begin
@@ -292,7 +333,7 @@ module dcr_port #(
     end
   end
 
-  assign aw_load = (!aw_valid_q || m_awready) && !order_full && (aw_empty != 2'b11);
+  assign aw_load = (!aw_valid_q || m_awready) && !order_full_q && (aw_empty != 2'b11);
   assign aw_pop[0] = aw_load && !aw_pick;
   assign aw_pop[1] = aw_load && aw_pick;
 
@@ -324,6 +365,10 @@ module dcr_port #(
   assign m_awid = aw_id_q ? ID1 : ID0;
 
   // write data in AW order
+  // A slice sends a burst's beats in consecutive cycles, the first with the
+  // header, and W reaches a burst two cycles after its header at the
+  // earliest. So the head slice's FIFO always holds the beat that W wants,
+  // and only the order queue decides a load.
   logic         w_load;
   logic         w_end;
   logic [3:0]   w_beat_q;
@@ -334,11 +379,14 @@ module dcr_port #(
   logic [1:0]   out_credit_q;
   logic [287:0] w_next;
 
-  assign w_next = beat_head[order_head];
-  assign w_load = (!w_valid_q || m_wready) && !order_empty && !beat_empty[order_head];
+  for (genvar b = 0; b < 288; b++) begin : g_w_next
+    assign w_next[b] = order_head_copy[b / HEAD_PART] ? beat_head[1][b] : beat_head[0][b];
+  end
+
+  assign w_load = (!w_valid_q || m_wready) && !order_empty_q;
   assign w_end = (w_beat_q == order_length);
-  assign beat_pop[0] = w_load && !order_head;
-  assign beat_pop[1] = w_load && order_head;
+  assign beat_pop[0] = (!w_valid_q || m_wready) && pop_ready_q[0];
+  assign beat_pop[1] = (!w_valid_q || m_wready) && pop_ready_q[1];
   assign order_pop = w_load && w_end;
 
   always_ff @(posedge clk) begin
@@ -375,30 +423,28 @@ module dcr_port #(
   assign m_wlast = w_last_q;
   assign out_credit = out_credit_q;
 
-  // write responses, routed by ID
-  logic       b_valid_q;
-  logic [3:0] b_id_q;
+  // write responses, routed by ID as they are registered
+  logic [1:0] b_valid_q;
   logic [1:0] b_resp_q;
 
-  assign m_bready = take_q && rst_n_sync;
+  assign m_bready = bready_q && rst_n_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_valid_q <= 1'b0;
+      b_valid_q <= 2'b00;
     end else begin
-      b_valid_q <= m_bvalid && take_q;
+      b_valid_q[0] <= m_bvalid && take_q && (m_bid == ID0);
+      b_valid_q[1] <= m_bvalid && take_q && (m_bid == ID1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (m_bvalid) begin
-      b_id_q <= m_bid;
       b_resp_q <= m_bresp;
     end
   end
 
-  assign response_valid[0] = b_valid_q && (b_id_q == ID0);
-  assign response_valid[1] = b_valid_q && (b_id_q == ID1);
+  assign response_valid = b_valid_q;
   assign response_error = (b_resp_q != 2'b00);
 
   // anything held for a slice keeps its clock running
@@ -411,5 +457,13 @@ module dcr_port #(
   beat_credit_bound : assert property (@(posedge clk) disable iff (!rst_n) !(out_valid[0] && beat_full[0]) && !(out_valid[1] && beat_full[1]));
   last_matches_length : assert property (@(posedge clk) disable iff (!rst_n) !(out_valid[0] && out_first[0] && (out_last[0] != (out_len[0] == 4'd0))) && !(out_valid[1] && out_first[1] && (out_last[1] != (out_len[1] == 4'd0))));
   header_bound : assert property (@(posedge clk) disable iff (!rst_n) !(out_valid[0] && out_first[0] && aw_full[0]) && !(out_valid[1] && out_first[1] && aw_full[1]));
+
+  order_count_bound : assert property (@(posedge clk) disable iff (!rst_n) (order_count <= 3'd4) && (order_empty_q == (order_count == 3'd0)) && (order_full_q == (order_count == 3'd4)));
+
+  pop_ready_matches_order : assert property (@(posedge clk) disable iff (!rst_n) pop_ready_q == (order_empty_q ? 2'b00 : (order_head ? 2'b10 : 2'b01)));
+
+  // the beat that W loads is in its FIFO
+  beat_in_time : assert property (@(posedge clk) disable iff (!rst_n) !(w_load && beat_empty[order_head]));
+  head_copies_agree : assert property (@(posedge clk) disable iff (!rst_n) !order_empty_q |-> (order_head_copy == {HEAD_COPIES{order_head}}));
 
 endmodule

@@ -2,11 +2,13 @@
 // status and counter registers. A write is taken when AW and W are both
 // valid, with both readies raised together for one cycle in the cycle after,
 // and a read whenever no read response is pending. Each has one response
-// outstanding at most, in the cycle after it is taken.
+// outstanding at most, in the cycle after it is taken. The ready and valid
+// outputs are gated by a reset synchronizer copy of their own, rst_n_gate.
 
 module dcr_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_n_gate,
 
   input  logic [11:0]      s_axil_awaddr,
   input  logic             s_axil_awvalid,
@@ -37,7 +39,9 @@ module dcr_regs (
   output logic [3:0][33:0] desc_cmeta,
   output logic [3:0][23:0] desc_clear,
   output logic [3:0]       desc_valid,
-  output logic             ready
+  output logic             desc_changed,
+  output logic             ready,
+  output logic             ready_next
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4443_5201;
@@ -57,6 +61,7 @@ module dcr_regs (
   logic             write_ready_q;
   logic             bvalid_q;
   logic             rvalid_q;
+  logic             read_ready_q;
   logic [31:0]      rdata_q;
   logic             write;
   logic             read;
@@ -71,6 +76,7 @@ module dcr_regs (
       write_ready_q <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
+      read_ready_q <= 1'b1;
     end else begin
       ready_q <= 1'b1;
       write_ready_q <= s_axil_awvalid && s_axil_wvalid && !write_ready_q && !bvalid_q;
@@ -81,18 +87,20 @@ module dcr_regs (
       end
       if (read) begin
         rvalid_q <= 1'b1;
+        read_ready_q <= 1'b0;
       end else if (s_axil_rready) begin
         rvalid_q <= 1'b0;
+        read_ready_q <= 1'b1;
       end
     end
   end
 
-  assign s_axil_awready = write_ready_q && rst_n;
-  assign s_axil_wready = write_ready_q && rst_n;
-  assign s_axil_bvalid = bvalid_q && rst_n;
+  assign s_axil_awready = write_ready_q && rst_n_gate;
+  assign s_axil_wready = write_ready_q && rst_n_gate;
+  assign s_axil_bvalid = bvalid_q && rst_n_gate;
   assign s_axil_bresp = 2'b00;
-  assign s_axil_arready = !rvalid_q && rst_n;
-  assign s_axil_rvalid = rvalid_q && rst_n;
+  assign s_axil_arready = read_ready_q && rst_n_gate;
+  assign s_axil_rvalid = rvalid_q && rst_n_gate;
   assign s_axil_rresp = 2'b00;
   assign s_axil_rdata = rdata_q;
 
@@ -120,6 +128,14 @@ module dcr_regs (
   assign write_index = s_axil_awaddr[6:5];
   assign write_reg = s_axil_awaddr[4:2];
   assign write_value = merge(image[write_index][write_reg], s_axil_wdata, s_axil_wstrb);
+
+  // A descriptor changes only in reset or on a write. The flag stays high for
+  // the cfg_clk cycle after, in which the command queue takes its shadow.
+  logic changed_q;
+
+  always_ff @(posedge clk) begin
+    changed_q <= !rst_n || write_desc;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,6 +187,12 @@ module dcr_regs (
   assign desc_cmeta = cmeta_q;
   assign desc_clear = clear_q;
   assign desc_valid = valid_q;
+  assign desc_changed = changed_q;
   assign ready = ready_q;
+
+  // the value that ready_q takes at the next edge
+  assign ready_next = rst_n;
+
+  read_ready_is_idle : assert property (@(posedge clk) disable iff (!rst_n) read_ready_q == !rvalid_q);
 
 endmodule

@@ -122,9 +122,11 @@ module dcr_top (
   logic       cfg_clk;
   logic       spine_rst_n;
   logic       command_rst_n;
+  logic       done_rst_n;
   logic [1:0] port_rst_n;
   logic       cfg_rst_n_core;
   logic       cfg_rst_n_sync;
+  logic       cfg_rst_n_gate;
   logic [3:0] slice_clk;
   logic [3:0] slice_gate_open;
   logic [3:0] slice_rst_n;
@@ -140,9 +142,11 @@ module dcr_top (
     .cfg_clk_phase   (cfg_clk_phase),
     .spine_rst_n     (spine_rst_n),
     .command_rst_n   (command_rst_n),
+    .done_rst_n      (done_rst_n),
     .port_rst_n      (port_rst_n),
     .cfg_rst_n_core  (cfg_rst_n_core),
     .cfg_rst_n_sync  (cfg_rst_n_sync),
+    .cfg_rst_n_gate  (cfg_rst_n_gate),
     .slice_clk       (slice_clk),
     .slice_gate_open (slice_gate_open),
     .slice_rst_n     (slice_rst_n)
@@ -154,7 +158,9 @@ module dcr_top (
   logic [3:0][33:0] desc_cmeta;
   logic [3:0][23:0] desc_clear;
   logic [3:0]       desc_valid;
+  logic             desc_changed;
   logic             cfg_ready;
+  logic             cfg_ready_next;
   logic [2:0]       queued;
   logic             running;
   logic [31:0]      done_count;
@@ -163,6 +169,7 @@ module dcr_top (
   dcr_regs u_regs (
     .clk            (cfg_clk),
     .rst_n          (cfg_rst_n_sync),
+    .rst_n_gate     (cfg_rst_n_gate),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -189,7 +196,9 @@ module dcr_top (
     .desc_cmeta     (desc_cmeta),
     .desc_clear     (desc_clear),
     .desc_valid     (desc_valid),
-    .ready          (cfg_ready)
+    .desc_changed   (desc_changed),
+    .ready          (cfg_ready),
+    .ready_next     (cfg_ready_next)
   );
 
   // barrier queue and command checks
@@ -220,6 +229,8 @@ module dcr_top (
     .rst_n_sync      (command_rst_n),
     .cfg_rst_n_core  (cfg_rst_n_core),
     .cfg_ready       (cfg_ready),
+    .cfg_ready_next  (cfg_ready_next),
+    .cfg_edge        (cfg_clk_phase),
     .bar_cmd_valid   (bar_cmd_valid),
     .bar_cmd_ready   (bar_cmd_ready),
     .bar_cmd_data    (bar_cmd_data),
@@ -228,6 +239,7 @@ module dcr_top (
     .desc_cmeta      (desc_cmeta),
     .desc_clear      (desc_clear),
     .desc_valid      (desc_valid),
+    .desc_changed    (desc_changed),
     .pop             (pop),
     .head_valid      (head_valid),
     .head_tag        (head_tag),
@@ -278,7 +290,7 @@ module dcr_top (
   dcr_dealer u_dealer (
     .clk               (clk),
     .rst_n             (spine_rst_n),
-    .rst_n_sync        (command_rst_n),
+    .rst_n_sync        (done_rst_n),
     .check_done        (check_done),
     .fault             (fault),
     .tag               (head_tag),

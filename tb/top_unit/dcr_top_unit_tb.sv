@@ -274,8 +274,8 @@ module dcr_top_unit_tb;
     last = first + count - 1;
     g0 = first / 64;
     g1 = last / 64;
-    fg = g0 + ((s - g0) % 4 + 4) % 4;
-    lg = g1 - ((g1 - s) % 4 + 4) % 4;
+    fg = g0 + ((longint'(s) - g0) % 4 + 4) % 4;
+    lg = g1 - ((g1 - longint'(s)) % 4 + 4) % 4;
     job = '0;
     job[31:0] = d.tile[39:8];
     job[66:32] = d.dmeta[39:5];
@@ -598,6 +598,8 @@ module dcr_top_unit_tb;
     if (bar_cmd_ready) begin
       fail("BAR_CMD_READY with four commands queued");
     end
+    // the first barrier has its jobs out well before its 700 tiles are done
+    repeat (20) @(negedge clk);
     expect_read(12'h004, 32'h0000_0104);
     wait_idle(40000);
     expect_read(12'h004, 32'd0);
@@ -624,12 +626,12 @@ module dcr_top_unit_tb;
     set_desc(1, 40'h01_0000_0000, 40'h02_0000_0000, 40'h03_0000_0000, 24'hAB_CDEF, 1);
 
     // memory errors mark the barrier
-    error_low = 40'h10_0000_0000 + 256 * 70;
+    error_low = longint'(40'h10_0000_0000) + 256 * 70;
     error_high = error_low + 32;
     send_command(16'h0040, 0, 64, 64, 1);
     send_command(16'h0041, 0, 128, 64, 0);
     wait_idle(20000);
-    error_low = 40'h30_0000_0000 + 64 * 2;
+    error_low = longint'(40'h30_0000_0000) + 64 * 2;
     error_high = error_low + 64;
     send_command(16'h0042, 0, 64, 256, 1);
     wait_idle(20000);
@@ -651,16 +653,16 @@ module dcr_top_unit_tb;
     send_command(16'h0104, 0, 16777216 - 10, 10, 0);
     wait_idle(5000);
 
-    set_desc(2, 41'h100_0000_0000 - 256 * 64, 40'h05_0000_0000, 40'h06_0000_0000, 24'd0, 1);
+    set_desc(2, 40'(41'h100_0000_0000 - 256 * 64), 40'h05_0000_0000, 40'h06_0000_0000, 24'd0, 1);
     send_command(16'h0110, 2, 0, 64, 0);
     send_command(16'h0111, 2, 0, 65, 0);
     send_command(16'h0112, 2, 1, 64, 0);
     wait_idle(10000);
-    set_desc(2, 40'h04_0000_0000, 41'h100_0000_0000 - 32, 40'h06_0000_0000, 24'd0, 1);
+    set_desc(2, 40'h04_0000_0000, 40'(41'h100_0000_0000 - 32), 40'h06_0000_0000, 24'd0, 1);
     send_command(16'h0113, 2, 0, 64, 0);
     send_command(16'h0114, 2, 63, 2, 0);
     wait_idle(10000);
-    set_desc(2, 40'h04_0000_0000, 40'h05_0000_0000, 41'h100_0000_0000 - 64, 24'd0, 1);
+    set_desc(2, 40'h04_0000_0000, 40'h05_0000_0000, 40'(41'h100_0000_0000 - 64), 24'd0, 1);
     send_command(16'h0115, 2, 0, 64, 0);
     send_command(16'h0116, 2, 64, 1, 0);
     wait_idle(10000);
@@ -695,7 +697,7 @@ module dcr_top_unit_tb;
       logic [39:0] tile;
       logic [39:0] dmeta;
       logic [39:0] cmeta;
-      center = (i % 3 == 0) ? (longint'(1) << 40) - 40'(65536) : longint'($urandom_range(1, 255)) << 32;
+      center = (i % 3 == 0) ? (longint'(1) << 40) - longint'(65536) : longint'($urandom_range(1, 255)) << 32;
       tile = 40'((center + longint'($urandom_range(0, 256)) * 256 - 32768) & ~longint'(255));
       dmeta = 40'((center + longint'($urandom_range(0, 2048)) * 32 - 32768) & ~longint'(31));
       cmeta = 40'((center + longint'($urandom_range(0, 1024)) * 64 - 32768) & ~longint'(63));
@@ -722,7 +724,7 @@ module dcr_top_unit_tb;
       span = last_w[p] - first_w[p] + 1;
       $display("port %0d: %0d beats in %0d cycles from first to last, %0d changes of slice", p, w_count[p], span, aw_switches[p]);
       checks++;
-      if (w_count[p] != span || aw_switches[p] < 100) begin
+      if (longint'(w_count[p]) != span || aw_switches[p] < 100) begin
         fail($sformatf("port %0d: idle write cycles between bursts", p));
       end
     end
