@@ -417,7 +417,8 @@ Tile latency
 
 The latency bound is three tile times plus 8 cycles, 32 cycles at 8 lanes,
 from the last beat of a tile arriving at the slice's pins to the first beat of
-its write leaving them, with the output never held back. A clear tile has no
+its write leaving them, for a tile that finds the slice idle (without
+contention) and with the output never held back. A clear tile has no
 beat, and its only input is its code, so it counts from the arrival of its
 group's depth metadata beat at the pins. This is stricter than counting from
 the cycle the code is read inside the slice, and it can be measured at the

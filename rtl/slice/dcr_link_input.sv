@@ -7,6 +7,7 @@
 module dcr_link_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
 
   // link pins
   input  logic         in_valid,
@@ -50,7 +51,7 @@ module dcr_link_input (
   logic         req_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       in_valid_q   <= 1'b0;
       req_credit_q <= 1'b0;
     end else begin

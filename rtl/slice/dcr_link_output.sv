@@ -7,6 +7,7 @@
 module dcr_link_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic [31:0]  tile_base,
 
   // converter pack stream
@@ -51,7 +52,7 @@ module dcr_link_output (
   logic out_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       out_credit_q <= 1'b0;
     end else begin
       out_credit_q <= out_credit;
@@ -71,11 +72,11 @@ module dcr_link_output (
   logic [2:0]   tile_len;
   logic [4:0]   start_ptr;
 
-  // descriptors: dropped, address 39:8, length, tile in group, metadata byte
+  // descriptors: dropped, tile index, length, metadata byte
   logic        desc_push;
-  logic [49:0] desc_push_data;
+  logic [35:0] desc_push_data;
   logic        desc_pop;
-  logic [49:0] desc_head;
+  logic [35:0] desc_head;
   logic        desc_empty;
   logic        desc_full;
 
@@ -116,11 +117,10 @@ module dcr_link_output (
   end
 
   assign desc_push      = accept && pack_last;
-  assign desc_push_data = {drop, tile_base + {8'd0, pack_index}, tile_len, pack_index[5:0],
-                           pack_raw ? 8'h28 : {4'h1, pack_sectors}};
+  assign desc_push_data = {drop, pack_index, tile_len, pack_raw ? 8'h28 : {4'h1, pack_sectors}};
 
   dcr_slice_fifo #(
-    .WIDTH (50),
+    .WIDTH (36),
     .DEPTH (16)
   ) u_desc_fifo (
     .clk       (clk),
@@ -134,15 +134,15 @@ module dcr_link_output (
   );
 
   logic        head_dropped;
-  logic [31:0] head_addr;
+  logic [23:0] head_index;
   logic [2:0]  head_len;
   logic [5:0]  head_tile;
   logic [7:0]  head_byte;
 
-  assign head_dropped = desc_head[49];
-  assign head_addr    = desc_head[48:17];
-  assign head_len     = desc_head[16:14];
-  assign head_tile    = desc_head[13:8];
+  assign head_dropped = desc_head[35];
+  assign head_index   = desc_head[34:11];
+  assign head_len     = desc_head[10:8];
+  assign head_tile    = head_index[5:0];
   assign head_byte    = desc_head[7:0];
 
   // burst selection
@@ -204,33 +204,36 @@ module dcr_link_output (
         read_ptr <= read_ptr + 5'd1;
       end
       out_valid <= load;
-      if (load) begin
-        out_first <= start_meta || start_tile;
-        out_last  <= start_meta ? 1'b0 : start_tile ? (head_len == 3'd0) : (remaining == 3'd1);
-      end
+      out_first <= start_meta || start_tile;
+      out_last  <= start_meta ? 1'b0 : start_tile ? (head_len == 3'd0) : (sending && (remaining == 3'd1));
       if (start_meta) begin
         out_addr <= meta_addr;
         out_len  <= 4'd1;
       end else if (start_tile) begin
-        out_addr <= {head_addr, 8'd0};
+        out_addr <= {tile_base + {8'd0, head_index}, 8'd0};
         out_len  <= {1'b0, head_len};
+      end else if (out_valid) begin
+        out_addr <= '0;
+        out_len  <= '0;
       end
-      if (load) begin
-        for (int b = 0; b < 32; b++) begin
-          if (start_meta) begin
-            out_strb[b] <= |meta_data[8*b +: 8];
-          end else if (load_meta) begin
-            out_strb[b] <= |meta_data[256 + 8*b +: 8];
-          end else begin
-            out_strb[b] <= 1'b1;
-          end
+      for (int b = 0; b < 32; b++) begin
+        if (start_meta) begin
+          out_strb[b] <= |meta_data[8*b +: 8];
+        end else if (load_meta) begin
+          out_strb[b] <= |meta_data[256 + 8*b +: 8];
+        end else begin
+          out_strb[b] <= load;
         end
       end
     end
   end
 
+  // Data is cleared once after each burst, not every idle cycle, so the
+  // register keeps its clock gate.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (load) begin
       if (start_meta) begin
         out_data <= meta_data[255:0];
       end else if (load_meta) begin
@@ -238,6 +241,8 @@ module dcr_link_output (
       end else begin
         out_data <= buffer[read_ptr[3:0]];
       end
+    end else if (out_valid) begin
+      out_data <= '0;
     end
   end
 

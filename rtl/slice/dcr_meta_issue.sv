@@ -1,9 +1,10 @@
 // Metadata fetch and tile issue. Depth metadata beats are fetched a few groups
 // ahead of the walk into the depth metadata SRAM (eight 32-bit words a group,
 // slot = group sequence mod 32), within a window of 32 groups that the
-// publisher frees. The walk then reads each group's codes, queues a converter
-// command and a tile read for every tile in range, and hands the count of
-// converted tiles of the group to the response tracker.
+// publisher frees. A beat that arrives while the walk waits for its group
+// skips the SRAM and loads the group's codes register at once. The walk queues
+// a converter command and a tile read for every tile in range, and hands the
+// count of converted tiles of the group to the response tracker.
 module dcr_meta_issue (
   input  logic         clk,
   input  logic         rst_n,
@@ -63,6 +64,8 @@ module dcr_meta_issue (
   logic        fetch_load;
   logic        fetch_grant;
   logic        walk_start;
+  logic        direct_start;
+  logic        walk_begin;
 
   assign fetch_load = !fetch_valid && !fetch_done && (window_used != 6'(WINDOW)) && (ahead != 3'(AHEAD));
 
@@ -84,7 +87,7 @@ module dcr_meta_issue (
         fetch_valid <= 1'b0;
       end
       window_used <= window_used + (fetch_load ? 6'd1 : 6'd0) - (slot_free ? 6'd1 : 6'd0);
-      ahead       <= ahead + (fetch_load ? 3'd1 : 3'd0) - (walk_start ? 3'd1 : 3'd0);
+      ahead       <= ahead + (fetch_load ? 3'd1 : 3'd0) - (walk_begin ? 3'd1 : 3'd0);
     end
   end
 
@@ -113,9 +116,11 @@ module dcr_meta_issue (
   logic         status_push;
   logic         status_error;
   logic         meta_accept;
+  logic         hold_load;
 
   assign meta_beat_ready = !hold_valid;
   assign meta_accept     = meta_beat_valid && !hold_valid;
+  assign hold_load       = meta_accept && !meta_beat_error && !direct_start;
   assign status_push     = (meta_accept && meta_beat_error) || (hold_valid && (hold_word == 3'd7));
   assign status_error    = !hold_valid;
   assign meta_error      = meta_accept && meta_beat_error;
@@ -128,10 +133,10 @@ module dcr_meta_issue (
     end else begin
       if (start) begin
         meta_slot <= '0;
-      end else if (status_push) begin
+      end else if (status_push || direct_start) begin
         meta_slot <= meta_slot + 5'd1;
       end
-      if (meta_accept && !meta_beat_error) begin
+      if (hold_load) begin
         hold_valid <= 1'b1;
       end else if (hold_valid && (hold_word == 3'd7)) begin
         hold_valid <= 1'b0;
@@ -143,7 +148,7 @@ module dcr_meta_issue (
   end
 
   always_ff @(posedge clk) begin
-    if (meta_accept) begin
+    if (hold_load) begin
       hold_data <= meta_beat_data;
     end else if (hold_valid) begin
       hold_data <= {32'd0, hold_data[255:32]};
@@ -170,20 +175,26 @@ module dcr_meta_issue (
   );
 
   // walk state
-  logic        walk_active;
-  logic [17:0] walk_group;
-  logic [4:0]  walk_slot;
-  logic [5:0]  tile;
-  logic [5:0]  tile_end;
-  logic [6:0]  converted;
-  logic        word_valid;
-  logic        word_pending;
-  logic [31:0] word;
-  logic        word_read;
-  logic        skip_group;
+  logic         walk_active;
+  logic [17:0]  walk_group;
+  logic [4:0]   walk_slot;
+  logic [5:0]   tile;
+  logic [5:0]   tile_end;
+  logic [6:0]   converted;
+  logic         word_valid;
+  logic         word_pending;
+  logic         whole_group;
+  logic [255:0] codes;
+  logic         word_read;
+  logic         skip_group;
 
   assign walk_start = !walk_done && !walk_active && !status_empty && !(status_head && group_end_full);
   assign skip_group = walk_start && status_head;
+  assign walk_begin = walk_start || direct_start;
+
+  // The walk waits for exactly the group of a beat that arrives while the
+  // status queue is empty and no beat is held, so that beat starts the walk.
+  assign direct_start = meta_accept && !meta_beat_error && !walk_done && !walk_active && status_empty;
 
   // Metadata writes take the SRAM first, because a held beat blocks the
   // dispatch of the tile beats queued behind it.
@@ -215,7 +226,7 @@ module dcr_meta_issue (
   logic [31:0] tile_read_addr;
   logic [2:0]  tile_read_len;
 
-  assign code          = word[{tile[2:0], 2'b00} +: 4];
+  assign code          = codes[{tile, 2'b00} +: 4];
   assign code_reserved = code > 4'd5;
   assign code_read     = (code != 4'd0) && !code_reserved;
   assign tile_last     = tile == tile_end;
@@ -243,6 +254,7 @@ module dcr_meta_issue (
       walk_active  <= 1'b0;
       word_valid   <= 1'b0;
       word_pending <= 1'b0;
+      whole_group  <= 1'b0;
       walk_slot    <= '0;
     end else begin
       if (start) begin
@@ -256,15 +268,20 @@ module dcr_meta_issue (
           walk_slot <= walk_slot + 5'd1;
         end
       end
-      if (walk_start && !status_head) begin
+      if ((walk_start && !status_head) || direct_start) begin
         walk_active <= 1'b1;
       end else if (tile_step && tile_last) begin
         walk_active <= 1'b0;
       end
+      if (direct_start) begin
+        whole_group <= 1'b1;
+      end else if (tile_step && tile_last) begin
+        whole_group <= 1'b0;
+      end
       word_pending <= word_read;
-      if (word_pending) begin
+      if (word_pending || direct_start) begin
         word_valid <= 1'b1;
-      end else if (tile_step && ((tile[2:0] == 3'd7) || tile_last)) begin
+      end else if (tile_step && (((tile[2:0] == 3'd7) && !whole_group) || tile_last)) begin
         word_valid <= 1'b0;
       end
     end
@@ -276,7 +293,7 @@ module dcr_meta_issue (
     end else if (skip_group || (tile_step && tile_last)) begin
       walk_group <= walk_group + 18'd4;
     end
-    if (walk_start) begin
+    if (walk_begin) begin
       tile      <= (first_tile[23:6] == walk_group) ? first_tile[5:0] : 6'd0;
       tile_end  <= (last_tile[23:6] == walk_group) ? last_tile[5:0] : 6'd63;
       converted <= '0;
@@ -284,8 +301,14 @@ module dcr_meta_issue (
       tile      <= tile + 6'd1;
       converted <= converted + (code_reserved ? 7'd0 : 7'd1);
     end
-    if (word_pending) begin
-      word <= sram_read_data;
+  end
+
+  // codes of the walked group, whole from a direct beat or a word at a time
+  always_ff @(posedge clk) begin
+    if (direct_start) begin
+      codes <= meta_beat_data;
+    end else if (word_pending) begin
+      codes[32*tile[5:3] +: 32] <= sram_read_data;
     end
   end
 
@@ -346,6 +369,7 @@ module dcr_meta_issue (
     if (rst_n) begin
       assert (window_used <= 6'(WINDOW));
       assert (!(status_push && status_full));
+      assert (!(direct_start && walk_start));
     end
   end
 

@@ -6,6 +6,7 @@
 module dcr_meta_track (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        start,
 
   // write responses
@@ -46,7 +47,7 @@ module dcr_meta_track (
   logic rsp_error_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       rsp_valid_q <= 1'b0;
     end else begin
       rsp_valid_q <= rsp_valid;

@@ -6,6 +6,7 @@
 module dcr_metadata (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
 
   // job register
   input  logic         job_valid,
@@ -160,6 +161,7 @@ module dcr_metadata (
   dcr_meta_track u_track (
     .clk             (clk),
     .rst_n           (rst_n),
+    .pin_rst_n       (pin_rst_n),
     .start           (start),
     .rsp_valid       (rsp_valid),
     .rsp_error       (rsp_error),

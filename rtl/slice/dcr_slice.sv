@@ -42,10 +42,12 @@ module dcr_slice (
   assign scan_out = '0;
 
   // Reset register
-  // rst_n comes in late under the port budget, and synthesis folds the reset
+  // rst_n arrives late under the port budget, and synthesis folds a reset
   // into the enables of its clock gates, so the units take it a cycle later
-  // from this register. The spine's link stages hold no valid in the first
-  // cycle after release, so no beat is lost to the extra cycle.
+  // from this register. Only the pin registers, which have no enable, keep
+  // rst_n itself. They capture the pins in the first cycle after release and
+  // are first read by the units a cycle later, so a job message sent in that
+  // cycle is kept.
   logic reset_n;
 
   always_ff @(posedge clk) begin
@@ -70,6 +72,7 @@ module dcr_slice (
   dcr_link_input u_link_input (
     .clk             (clk),
     .rst_n           (reset_n),
+    .pin_rst_n       (rst_n),
     .in_valid        (in_valid),
     .in_kind         (in_kind),
     .in_last         (in_last),
@@ -112,6 +115,7 @@ module dcr_slice (
   dcr_metadata u_metadata (
     .clk             (clk),
     .rst_n           (reset_n),
+    .pin_rst_n       (rst_n),
     .job_valid       (job_valid),
     .job_message     (job_message),
     .job_take        (job_take),
@@ -183,6 +187,7 @@ module dcr_slice (
   dcr_link_output u_link_output (
     .clk          (clk),
     .rst_n        (reset_n),
+    .pin_rst_n    (rst_n),
     .tile_base    (tile_base),
     .pack_valid   (pack_valid),
     .pack_ready   (pack_ready),

@@ -15,6 +15,7 @@ module tb_slice_unit;
 
   logic         in_valid = 1'b0;
   logic [1:0]   in_kind = '0;
+  bit           in_meta = 1'b0;
   logic         in_last = 1'b0;
   logic [255:0] in_data = '0;
   logic         in_credit;
@@ -82,6 +83,8 @@ module tb_slice_unit;
   int rsp_latency_min  = 10;
   int rsp_latency_max  = 60;
   int credit_delay_max = 6;
+
+  localparam int LATENCY_LIMIT = 32;
 
   longint now = 0;
   int     failures = 0;
@@ -227,6 +230,8 @@ module tb_slice_unit;
   read_t  read_queue[$];
   int     read_beat = 0;
   int     job_credits = 1;
+  int     reset_cycles = 0;
+  bit     job_at_release = 1'b0;
   int     req_credits_held = 4;
   longint req_credit_due[$];
 
@@ -241,6 +246,7 @@ module tb_slice_unit;
       req_credits_held = 4;
     end else begin
       in_valid   <= 1'b0;
+      in_meta    <= 1'b0;
       req_credit <= 1'b0;
       if (in_credit) job_credits++;
 
@@ -279,6 +285,23 @@ module tb_slice_unit;
         in_data  <= job_message(j);
       end
     end
+
+    // rst_n from this process, so that a job can meet its release
+    if (reset_cycles > 0) begin
+      reset_cycles--;
+      rst_n <= (reset_cycles == 0);
+      if (reset_cycles == 0 && job_at_release) begin
+        job_t j;
+        j = job_send_queue.pop_front();
+        job_credits--;
+        job_run_queue.push_back(j);
+        in_valid <= 1'b1;
+        in_kind  <= 2'd0;
+        in_last  <= 1'b1;
+        in_data  <= job_message(j);
+        job_at_release = 1'b0;
+      end
+    end
   end
 
   task automatic send_read_beat();
@@ -292,6 +315,7 @@ module tb_slice_unit;
       int g;
       g = int'((r.addr - job_run_queue[0].depth_base) >> 5);
       in_data <= depth_meta[g];
+      in_meta <= 1'b1;
       error = meta_read_error.exists(g);
     end else begin
       int t;
@@ -426,6 +450,9 @@ module tb_slice_unit;
       end else if (in_burst) begin
         fail("gap inside a burst");
       end
+      if (!out_valid && {out_first, out_last, out_addr, out_len, out_strb, out_data} !== '0) begin
+        fail("write signals not zero outside out_valid");
+      end
       if (out_credit_due.size() > 0 && out_credit_due[0] <= now) begin
         void'(out_credit_due.pop_front());
         out_credit <= 1'b1;
@@ -510,6 +537,15 @@ module tb_slice_unit;
     end
   endtask
 
+  // groups started from a direct beat and from the depth metadata SRAM
+  int direct_groups = 0;
+  int stored_groups = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_metadata.u_issue.direct_start) direct_groups++;
+    if (rst_n && dut.u_metadata.u_issue.walk_start && !dut.u_metadata.u_issue.skip_group) stored_groups++;
+  end
+
   // groups held in the window
   int window_peak;
 
@@ -522,7 +558,7 @@ module tb_slice_unit;
   // latency probes on a lone tile: pins to converter, converter to pins
   longint last_in_time;
   longint last_beat_time;
-  longint code_read_time;
+  longint meta_in_time;
   longint command_time;
   longint pack_last_time;
   longint first_out_time;
@@ -531,7 +567,7 @@ module tb_slice_unit;
     if (rst_n) begin
       if (in_valid && in_kind != 2'd0 && in_last) last_in_time = now;
       if (dut.beat_valid && dut.beat_ready) last_beat_time = now;
-      if (dut.u_metadata.u_issue.word_read) code_read_time = now;
+      if (in_valid && in_meta) meta_in_time = now;
       if (dut.tile_valid && dut.tile_ready) command_time = now;
       if (dut.pack_valid && dut.pack_ready && dut.pack_last) pack_last_time = now;
       if (out_valid && out_first && out_addr < COLOR_REGION) first_out_time = now;
@@ -625,10 +661,12 @@ module tb_slice_unit;
     meta_write_error.delete();
   endtask
 
-  task automatic reset_slice();
-    rst_n = 1'b0;
-    repeat (16) @(posedge clk);
-    rst_n <= 1'b1;
+  // 16 cycles of reset, with the next queued job sent in the first cycle
+  // after release when with_job is set
+  task automatic reset_slice(input bit with_job);
+    job_at_release = with_job;
+    reset_cycles   = 17;
+    while (reset_cycles > 0) @(posedge clk);
     @(posedge clk);
   endtask
 
@@ -642,7 +680,7 @@ module tb_slice_unit;
   initial begin
     job_t j;
     longint span;
-    reset_slice();
+    reset_slice(1'b0);
     check_known();
 
     // empty job
@@ -718,12 +756,16 @@ module tb_slice_unit;
     $display("FIGURE unit_input_cycles %0d", last_beat_time - last_in_time);
     $display("FIGURE unit_output_cycles %0d", first_out_time - pack_last_time);
     $display("FIGURE unit_plane_tile_latency_cycles %0d", first_out_time - last_in_time);
+    if (first_out_time - last_in_time > LATENCY_LIMIT) fail("plane tile latency over the bound");
+
+    // a clear tile counts from its metadata beat at the pins
     fill_codes(0, 63, 4);
     j = make_job(64 + 3, 1, 1'b0);
     run_job(j, 2000);
-    $display("FIGURE unit_clear_command_cycles %0d", command_time - code_read_time);
+    $display("FIGURE unit_clear_command_cycles %0d", command_time - meta_in_time);
     $display("FIGURE unit_output_cycles %0d", first_out_time - pack_last_time);
-    $display("FIGURE unit_clear_tile_latency_cycles %0d", first_out_time - code_read_time);
+    $display("FIGURE unit_clear_tile_latency_cycles %0d", first_out_time - meta_in_time);
+    if (first_out_time - meta_in_time > LATENCY_LIMIT) fail("clear tile latency over the bound");
 
     // two jobs back to back: the second waits in the job register
     fill_codes(0, 63, 0);
@@ -748,20 +790,35 @@ module tb_slice_unit;
       while (jobs_done < done_before + 2) @(posedge clk);
     end
 
-    // reset in mid-traffic, then a job at once
+    // reset in mid-traffic, then a job in the first cycle after release
     j = make_job(0, 64 * 12, 1'b1);
     clear_results();
     expect_job(j);
     job_send_queue.push_back(j);
     repeat (700) @(posedge clk);
-    job_run_queue.delete();
-    job_send_queue.delete();
-    reset_slice();
-    check_known();
-    j = make_job(64, 64, 1'b0);
-    run_job(j, 4000);
+    begin
+      int done_before;
+      longint start;
+      j = make_job(64, 64, 1'b0);
+      reset_cycles = 17;
+      while (rst_n) @(posedge clk);
+      job_run_queue.delete();
+      job_send_queue.delete();
+      clear_results();
+      expect_job(j);
+      job_send_queue.push_back(j);
+      job_at_release = 1'b1;
+      done_before = jobs_done;
+      while (reset_cycles > 0) @(posedge clk);
+      start = now;
+      while (jobs_done == done_before && now - start < 4000) @(posedge clk);
+      if (jobs_done == done_before) fail("job sent at release never finished");
+      if (job_credits != 1) fail("job credit not returned after release");
+    end
 
     repeat (20) @(posedge clk);
+    $display("groups started: %0d direct, %0d from the SRAM", direct_groups, stored_groups);
+    if (direct_groups == 0 || stored_groups == 0) fail("a group start path was never used");
     if (failures == 0) begin
       $display("PASS tb_slice_unit jobs=%0d", jobs_done);
     end else begin
