@@ -24,7 +24,7 @@ synthesize = rm -f $(2)/dcr_$(1).v; mkdir -p $(2); \
 # its inputs one level below.
 # $(call equivalence,LEVEL,NETLIST,HINTS,WORK,FILES)
 equivalence = rm -f $(4)/equivalent; mkdir -p $(4); \
-	$(SYNTH) tools/eqcheck/prepare.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/prepare.log 2>&1 \
+	$(SYNTH) tools/equiv/prepare.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/prepare.log 2>&1 \
 	|| { tail -n 20 $(4)/prepare.log; exit 1; }; \
 	cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	status=$$?; tail -n 3 run.log; \

@@ -1,11 +1,11 @@
-# Equivalence job of one level: gatesyn tools/eqcheck/prepare.tcl LEVEL NETLIST HINTS WORK FILES..
+# Equivalence job of one level: gatesyn tools/equiv/prepare.tcl LEVEL NETLIST HINTS WORK FILES..
 # Writes WORK/job.yaml with the reference, a copy of the netlist and the
 # hints one folder below, where the checker wants its inputs.
 
 lassign $argv level netlist hints work
 set sources [lrange $argv 4 end]
 if {$level ni {slice top} || $work eq "" || ![llength $sources]} {
-    error "usage: gatesyn tools/eqcheck/prepare.tcl slice|top NETLIST HINTS WORK FILES.."
+    error "usage: gatesyn tools/equiv/prepare.tcl slice|top NETLIST HINTS WORK FILES.."
 }
 set top dcr_$level
 set inputs $work/in
