@@ -25,7 +25,7 @@ TOP_SDC := constraints/dcr_top.func.sdc
 TOP_SHIFT_SDC := constraints/dcr_top.shift.sdc
 
 SYNTH_SCRIPTS := tools/synth.tcl tools/libraries.tcl tools/tools.mk
-EQUIV_SCRIPTS := tools/eqcheck/prepare.tcl tools/libraries.tcl tools/tools.mk
+EQUIV_SCRIPTS := tools/equiv/prepare.tcl tools/libraries.tcl tools/tools.mk
 
 # Results handed to the layout stages
 SLICE_NETLIST := $(BUILD)/synth/slice/dcr_slice.v
@@ -62,21 +62,21 @@ $(TOP_NETLIST): $(BUILD)/top/synth.hash
 	$(call synthesize,top,$(@D),$(TOP_SDC),$(TOP_RTL))
 
 # Equivalence of the synthesized netlists with the RTL
-.PHONY: eqcheck-slice eqcheck-top
-eqcheck-slice: $(BUILD)/synth/slice/eqcheck/equivalent
-eqcheck-top: $(BUILD)/synth/top/eqcheck/equivalent
+.PHONY: equiv-slice equiv-top
+equiv-slice: $(BUILD)/synth/slice/equiv/equivalent
+equiv-top: $(BUILD)/synth/top/equiv/equivalent
 
 # The netlist comes in through the stamp, by its content.
-$(BUILD)/slice/eqcheck.hash: $(SLICE_NETLIST) FORCE
+$(BUILD)/slice/equiv.hash: $(SLICE_NETLIST) FORCE
 	@$(call stamp,$(SLICE_RTL) $(EQUIV_SCRIPTS) $(SLICE_NETLIST),slice)
 
-$(BUILD)/top/eqcheck.hash: $(TOP_NETLIST) FORCE
+$(BUILD)/top/equiv.hash: $(TOP_NETLIST) FORCE
 	@$(call stamp,$(TOP_RTL) $(EQUIV_SCRIPTS) $(TOP_NETLIST),top)
 
-$(BUILD)/synth/slice/eqcheck/equivalent: $(BUILD)/slice/eqcheck.hash
+$(BUILD)/synth/slice/equiv/equivalent: $(BUILD)/slice/equiv.hash
 	$(call equivalence,slice,$(SLICE_NETLIST),$(BUILD)/synth/slice/hints,$(@D),$(SLICE_RTL))
 
-$(BUILD)/synth/top/eqcheck/equivalent: $(BUILD)/top/eqcheck.hash
+$(BUILD)/synth/top/equiv/equivalent: $(BUILD)/top/equiv.hash
 	$(call equivalence,top,$(TOP_NETLIST),$(BUILD)/synth/top/hints,$(@D),$(TOP_RTL))
 
 # Layout
@@ -123,6 +123,6 @@ signoff-top: signoff-slice layout-top
 
 signoff: signoff-top
 
-ci: early-slice early-top eqcheck-slice eqcheck-top
+ci: early-slice early-top equiv-slice equiv-top
 	signoff run signoff/dcr_slice.toml --only lock,design,bench
 	signoff run signoff/dcr_top.toml --only lock,design,bench

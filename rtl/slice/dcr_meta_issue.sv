@@ -304,11 +304,13 @@ module dcr_meta_issue (
   end
 
   // codes of the walked group, whole from a direct beat or a word at a time
-  always_ff @(posedge clk) begin
-    if (direct_start) begin
-      codes <= meta_beat_data;
-    end else if (word_pending) begin
-      codes[32*tile[5:3] +: 32] <= sram_read_data;
+  for (genvar index = 0; index < 8; index++) begin : g_codes
+    always_ff @(posedge clk) begin
+      if (direct_start) begin
+        codes[32*index +: 32] <= meta_beat_data[32*index +: 32];
+      end else if (word_pending && tile[5:3] == 3'(index)) begin
+        codes[32*index +: 32] <= sram_read_data;
+      end
     end
   end
 

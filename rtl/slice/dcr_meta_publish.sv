@@ -101,8 +101,14 @@ module dcr_meta_publish (
       word <= word + 4'd1;
     end
     capture_word <= word[2:0];
-    if (capture) begin
-      meta_data[64*capture_word +: 64] <= written[capture_word] ? color_read_data : 64'd0;
+  end
+
+  // Words are written with constant slices, one enable a word
+  for (genvar index = 0; index < 8; index++) begin : g_word
+    always_ff @(posedge clk) begin
+      if (capture && capture_word == 3'(index)) begin
+        meta_data[64*index +: 64] <= written[index] ? color_read_data : 64'd0;
+      end
     end
   end
 

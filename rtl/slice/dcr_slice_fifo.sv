@@ -53,9 +53,12 @@ module dcr_slice_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (array_push) begin
-      storage[write_ptr] <= push_data;
+  // One write enable an entry, so no entry sees a mask as wide as the array
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (array_push && write_ptr == PW'(entry)) begin
+        storage[entry] <= push_data;
+      end
     end
   end
 

@@ -123,8 +123,12 @@ module dcr_dealer (
     end
   end
 
+  // Tag and error are reset too, so no port shows an unknown after reset
   always_ff @(posedge clk) begin
-    if (post) begin
+    if (!rst_n) begin
+      done_tag_q <= '0;
+      done_error_q <= 1'b0;
+    end else if (post) begin
       done_tag_q <= tag;
       done_error_q <= error_q;
     end
