@@ -101,6 +101,70 @@ layout-top: top-layout
 views: layout-slice layout-top
 all: views
 
+# Project checks
+# What the sign-off command does not measure: size against the plan, the
+# four-state reset check, scan shift through every chain, channels between
+# stacked slices, flat timing with skew and port budgets, idle power ratio.
+CHECKS := $(BUILD)/checks
+SLICE_FINAL := $(BUILD)/slice/layout/dcr_slice.v
+SLICE_FINAL_SPEF := $(BUILD)/slice/layout/dcr_slice.spef
+TOP_PLACED_DB := $(BUILD)/top/layout/3_place.odb
+
+# Until the top is routed, flat timing reads the placed top with estimated
+# parasitics and ideal clocks, and says so.
+FLAT_TOP_NETLIST ?= $(CHECKS)/top_placed.v
+FLAT_TOP_SPEF ?= $(CHECKS)/top_placed.spef
+FLAT_IDEAL_CLOCKS ?= 1
+
+.PHONY: checks check-size check-four-state check-scan check-channels check-flat check-power check-cases
+checks: check-size check-four-state check-scan check-channels check-flat check-power
+
+check-size: $(SLICE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/check_size.py slice $(SLICE_NETLIST)
+	python3 scripts/check_size.py top $(TOP_NETLIST)
+	python3 scripts/cell_mix.py $(SLICE_NETLIST) --max-slvt-pct 28 --label slice_synth
+
+check-four-state: $(SLICE_NETLIST) $(TOP_NETLIST)
+	python3 scripts/four_state.py slice $(SLICE_NETLIST) --work $(CHECKS)/four_state/synth
+	python3 scripts/four_state.py top $(TOP_NETLIST) --slice $(SLICE_NETLIST) --work $(CHECKS)/four_state/synth
+
+$(CHECKS)/slice_stitched.v: $(BUILD)/slice/layout/4_stitch.odb
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ PNR_THREADS=$(THREADS) tools/pnr_script.sh scripts/write_netlist.tcl > $@.log 2>&1
+
+$(CHECKS)/top_placed.v $(CHECKS)/top_placed.spef &: $(TOP_PLACED_DB)
+	mkdir -p $(CHECKS)
+	ESTIMATE_DB=$< ESTIMATE_OUT=$(CHECKS)/top_placed PNR_THREADS=$(THREADS) tools/pnr_script.sh scripts/estimate_spef.tcl > $(CHECKS)/top_placed.log 2>&1
+
+check-scan: $(CHECKS)/slice_stitched.v $(SLICE_FINAL) $(CHECKS)/top_placed.v
+	python3 scripts/scan_shift.py slice $(CHECKS)/slice_stitched.v --work $(CHECKS)/scan_shift/stitched
+	python3 scripts/scan_shift.py slice $(SLICE_FINAL) --work $(CHECKS)/scan_shift/final
+	python3 scripts/scan_shift.py top $(CHECKS)/top_placed.v --slice $(SLICE_FINAL) --work $(CHECKS)/scan_shift/top
+
+check-channels: $(TOP_PLACED_DB)
+	TOP_DB=$< PNR_THREADS=$(THREADS) tools/pnr_script.sh scripts/check_channels.tcl
+
+check-flat: $(FLAT_TOP_NETLIST) $(SLICE_FINAL)
+	status=0; for mode in func shift; do \
+		FLAT_MODE=$$mode FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+		SLICE_NETLIST=$(SLICE_FINAL) SLICE_SPEF=$(SLICE_FINAL_SPEF) FLAT_REPORT=$(CHECKS)/flat_budgets_$$mode.txt \
+		PNR_THREADS=$(THREADS) tools/pnr_script.sh scripts/flat_timing.tcl > $(CHECKS)/flat_$$mode.log 2>&1 || status=1; \
+		grep -v '^\[\|^read \|generated-by' $(CHECKS)/flat_$$mode.log; \
+	done; exit $$status
+
+check-power: $(FLAT_TOP_NETLIST) $(SLICE_FINAL)
+	python3 scripts/power_ratio.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+		--slice-netlist $(SLICE_FINAL) --slice-spef $(SLICE_FINAL_SPEF) --work $(CHECKS)/power
+
+# Each check must fail on its bad input
+check-cases:
+	! python3 scripts/cell_mix.py tests/cases/slvt_heavy.v --max-slvt-pct 28 --label bad_case
+	! python3 scripts/four_state.py slice tests/cases/four_state_unreset.v --work $(CHECKS)/cases
+	! python3 scripts/check_size.py slice tests/cases/size_over.v
+	! python3 scripts/scan_shift.py slice tests/cases/scan_gate_unjoined.v --work $(CHECKS)/cases
+	! TOP_DEF=tests/cases/channels_wide.def SLICE_LEF=tests/cases/channels_slice.lef tools/pnr_script.sh scripts/check_channels.tcl
+	! python3 scripts/power_ratio.py --reports tests/cases/power_idle_clocks_on.json tests/cases/power_workload.json
+
 # Sign-off
 # The slice runs first, because the top's check of its levels reads the
 # slice's verdict.

@@ -1,0 +1,92 @@
+// Bad input for scripts/check_size.py: 8^7 = 2,097,152 inverters through seven levels of hierarchy
+module group0(a, y);
+  input a;
+  output y;
+  INVx1_ASAP7_75t_R inverter0 (.A(a), .Y());
+  INVx1_ASAP7_75t_R inverter1 (.A(a), .Y());
+  INVx1_ASAP7_75t_R inverter2 (.A(a), .Y());
+  INVx1_ASAP7_75t_R inverter3 (.A(a), .Y());
+  INVx1_ASAP7_75t_R inverter4 (.A(a), .Y());
+  INVx1_ASAP7_75t_R inverter5 (.A(a), .Y());
+  INVx1_ASAP7_75t_R inverter6 (.A(a), .Y());
+  INVx1_ASAP7_75t_R inverter7 (.A(a), .Y());
+  assign y = a;
+endmodule
+module group1(a, y);
+  input a;
+  output y;
+  group0 part0 (.a(a), .y());
+  group0 part1 (.a(a), .y());
+  group0 part2 (.a(a), .y());
+  group0 part3 (.a(a), .y());
+  group0 part4 (.a(a), .y());
+  group0 part5 (.a(a), .y());
+  group0 part6 (.a(a), .y());
+  group0 part7 (.a(a), .y());
+  assign y = a;
+endmodule
+module group2(a, y);
+  input a;
+  output y;
+  group1 part0 (.a(a), .y());
+  group1 part1 (.a(a), .y());
+  group1 part2 (.a(a), .y());
+  group1 part3 (.a(a), .y());
+  group1 part4 (.a(a), .y());
+  group1 part5 (.a(a), .y());
+  group1 part6 (.a(a), .y());
+  group1 part7 (.a(a), .y());
+  assign y = a;
+endmodule
+module group3(a, y);
+  input a;
+  output y;
+  group2 part0 (.a(a), .y());
+  group2 part1 (.a(a), .y());
+  group2 part2 (.a(a), .y());
+  group2 part3 (.a(a), .y());
+  group2 part4 (.a(a), .y());
+  group2 part5 (.a(a), .y());
+  group2 part6 (.a(a), .y());
+  group2 part7 (.a(a), .y());
+  assign y = a;
+endmodule
+module group4(a, y);
+  input a;
+  output y;
+  group3 part0 (.a(a), .y());
+  group3 part1 (.a(a), .y());
+  group3 part2 (.a(a), .y());
+  group3 part3 (.a(a), .y());
+  group3 part4 (.a(a), .y());
+  group3 part5 (.a(a), .y());
+  group3 part6 (.a(a), .y());
+  group3 part7 (.a(a), .y());
+  assign y = a;
+endmodule
+module group5(a, y);
+  input a;
+  output y;
+  group4 part0 (.a(a), .y());
+  group4 part1 (.a(a), .y());
+  group4 part2 (.a(a), .y());
+  group4 part3 (.a(a), .y());
+  group4 part4 (.a(a), .y());
+  group4 part5 (.a(a), .y());
+  group4 part6 (.a(a), .y());
+  group4 part7 (.a(a), .y());
+  assign y = a;
+endmodule
+module dcr_slice(clk, st_busy);
+  input clk;
+  output st_busy;
+  group5 part0 (.a(clk), .y());
+  group5 part1 (.a(clk), .y());
+  group5 part2 (.a(clk), .y());
+  group5 part3 (.a(clk), .y());
+  group5 part4 (.a(clk), .y());
+  group5 part5 (.a(clk), .y());
+  group5 part6 (.a(clk), .y());
+  group5 part7 (.a(clk), .y());
+  assign st_busy = clk;
+endmodule
