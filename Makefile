@@ -165,6 +165,11 @@ check-cases:
 	! TOP_DEF=tests/cases/channels_wide.def SLICE_LEF=tests/cases/channels_slice.lef tools/pnr_script.sh scripts/check_channels.tcl
 	! python3 scripts/power_ratio.py --reports tests/cases/power_idle_clocks_on.json tests/cases/power_workload.json
 
+# Equivalence of the slice's final netlist, scan held off, with its RTL
+.PHONY: equiv-slice-final
+equiv-slice-final: $(SLICE_LAYOUT)/9_final.odb
+	$(call equivalence,slice,$(SLICE_LAYOUT)/dcr_slice.v,$(BUILD)/synth/slice/hints,$(SLICE_LAYOUT)/equiv,$(SLICE_RTL))
+
 # Sign-off
 # The slice runs first, because the top's check of its levels reads the
 # slice's verdict.
@@ -187,6 +192,37 @@ signoff-top: signoff-slice layout-top
 
 signoff: signoff-top
 
-ci: early-slice early-top equiv-slice equiv-top
-	signoff run signoff/dcr_slice.toml --only lock,design,bench
-	signoff run signoff/dcr_top.toml --only lock,design,bench
+# Continuous integration
+# scripts/ci.sh runs every step below, keeps going past a failure and ends
+# with a count of steps passed and failed.
+ci:
+	scripts/ci.sh
+
+.PHONY: ci-slice-function ci-top-function ci-slice-gate ci-top-gate ci-slice-early ci-top-early ci-slice-floorplan
+CI_FUNCTION := lock,design,bench,mutants
+
+ci-slice-function:
+	signoff run signoff/dcr_slice.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_slice_function
+
+ci-top-function:
+	signoff run signoff/dcr_top.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_top_function
+
+# The gate fails on negative slack, an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro, an unconnected supply, an
+# unrouted net or a router violation that signoff/pending does not list.
+ci-slice-gate: $(SLICE_LAYOUT)/9_final.odb
+	$(slice_env) tools/pnr_script.sh flow/slice/check.tcl > $(SLICE_LAYOUT)/check.log 2>&1 || { tail -n 20 $(SLICE_LAYOUT)/check.log; exit 1; }
+	python3 scripts/flow_gate.py dcr_slice $(SLICE_LAYOUT)/check.log
+
+ci-top-gate: $(TOP_LAYOUT)/6_detail_route.odb
+	$(top_env) tools/pnr_script.sh flow/top/check.tcl > $(TOP_LAYOUT)/check.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/check.log; exit 1; }
+	python3 scripts/flow_gate.py dcr_top $(TOP_LAYOUT)/check.log
+
+ci-slice-early: $(SLICE_LAYOUT)/5_resize.def
+	signoff run signoff/dcr_slice.toml --early $(SLICE_LAYOUT)/5_resize.def
+
+ci-top-early: $(TOP_LAYOUT)/3_place.def
+	signoff run signoff/dcr_top.toml --early $(TOP_LAYOUT)/3_place.def
+
+ci-slice-floorplan: $(SLICE_LAYOUT)/5_resize.def
+	$(slice_env) SLICE_DEF=$(SLICE_LAYOUT)/5_resize.def tools/pnr_script.sh scripts/check_floorplan.tcl
