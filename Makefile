@@ -224,5 +224,4 @@ ci-slice-early: $(SLICE_LAYOUT)/5_resize.def
 ci-top-early: $(TOP_LAYOUT)/3_place.def
 	signoff run signoff/dcr_top.toml --early $(TOP_LAYOUT)/3_place.def
 
-ci-slice-floorplan: $(SLICE_LAYOUT)/5_resize.def
-	$(slice_env) SLICE_DEF=$(SLICE_LAYOUT)/5_resize.def tools/pnr_script.sh scripts/check_floorplan.tcl
+ci-slice-floorplan: slice-check

@@ -1,5 +1,4 @@
-# Slice floorplan and scan check: openroad -exit -no_init scripts/check_floorplan.tcl
-# SLICE_DEF names the placed or routed DEF. Exits 1 on any failed check.
+# Floorplan and scan check of the slice: SLICE_DEF=DEF openroad -exit -no_init scripts/check_floorplan.tcl
 
 source [file dirname [info script]]/../flow/common/platform.tcl
 

@@ -34,7 +34,7 @@ reason = "scan flops and chains are put in after the floorplan, the RTL ties sca
 
 # First budget: the spine and the slice get 35% of the period each on every link port
 [[timing.port]]
-name = ["rst_n", "in_*", "req_*", "out_*", "rsp_*", "st_*"]
+name = ["rst_n", "in_*", "req_*", "out_*", "rsp_*", "st_*", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
