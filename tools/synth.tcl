@@ -67,8 +67,10 @@ if {$level eq "slice"} {
 
 # Register-level clock gates
 # SE of each new gate is tied low here and joined to scan_en with the
-# scan chains.
-set_clock_gating -cells $clock_gate -min_bits 8
+# scan chains. A gate serves 32 bits or more: at 8 the slice had about
+# 2,800 gates, whose branches the tree could not balance (54 ps between
+# two of them on a failing path) and whose enables met the early clock.
+set_clock_gating -cells $clock_gate -min_bits 32
 
 # Design
 set read_options [list -top $top -unit_per_file]
