@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run that decided something has a short record beside this file. The
+table gives the figures at the last stage the run reached. Slack is at the
+slow corner (SS, 0.63 V, 100 C) unless marked, hold at the fast corner, and
+every layout figure before routing rests on estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+     - DRC
+     - area
+   * - R01
+     - both
+     - a945ec7
+     - synthesis
+     - -49 (slice), +1 (top), estimate
+     -
+     -
+     -
+     -
+     - slice 64,747 cells, spine 61,184 cells
+   * - R02
+     - top
+     - 821999a
+     - detailed route, stand-in slice view
+     - -61.6
+     - -1.46
+     - -151.8
+     - 111 at global route
+     - 0
+     - die 410.4 x 420.7 um
+   * - R03
+     - slice
+     - 1112550 (RTL of 189398c to 25c46c5)
+     - detailed route
+     - -33.0
+     - -5.18
+     - +8.4
+     - 0
+     - 0
+     - 155.7 x 204.1 um, 63.1%
+   * - R04
+     - slice
+     - 6d5f2f8
+     - mutants (function only)
+     -
+     -
+     -
+     -
+     -
+     - bench fails on the RTL as read back by the mutant check
