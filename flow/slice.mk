@@ -12,6 +12,10 @@ SLICE_ROUTE_THREADS ?= 8
 SLICE_CPUS ?=
 
 SLICE_FLOW_FILES := flow/common/platform.tcl flow/slice/load.tcl
+# The top is drawn around this outline, derived from the first routed
+# netlist (doc/floorplan.rst); an empty value derives it again.
+SLICE_OUTLINE ?= 155.682 204.12
+
 SLICE_SETTINGS = $(SLICE_OUTLINE) $(SLICE_CORNERS) $(CTS_ARGS)
 
 slice_env = SLICE_RESULTS=$(SLICE_LAYOUT) SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) \
