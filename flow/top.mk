@@ -20,7 +20,7 @@ TOP_CPUS ?=
 
 TOP_FLOW_FILES := flow/common/platform.tcl flow/top/load.tcl
 
-top_env = TOP_RESULTS=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+top_env = TOP_RESULTS=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(THREADS) \
 	SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 
 # $(call top_run,SCRIPT,LOG,THREADS)
@@ -42,7 +42,7 @@ endef
 $(eval $(call top_stage,floorplan,1_floorplan,$(TOP_NETLIST),flow/common/scan_swap.tcl,$(THREADS)))
 $(eval $(call top_stage,pdn,2_pdn,$(TOP_LAYOUT)/1_floorplan.odb,,$(THREADS)))
 $(eval $(call top_stage,place,3_place,$(TOP_LAYOUT)/2_pdn.odb,flow/common/scan_stitch.tcl,$(THREADS)))
-$(eval $(call top_stage,cts,4_cts,$(TOP_LAYOUT)/3_place.odb,,$(THREADS)))
+$(eval $(call top_stage,cts,4_cts,$(TOP_LAYOUT)/3_place.odb,flow/common/scan_stitch.tcl flow/top/scan_order.tcl,$(THREADS)))
 $(eval $(call top_stage,global_route,5_global_route,$(TOP_LAYOUT)/4_cts.odb,,$(THREADS)))
 $(eval $(call top_stage,detail_route,6_detail_route,$(TOP_LAYOUT)/5_global_route.odb,,$(TOP_ROUTE_THREADS)))
 

@@ -1,14 +1,15 @@
-# Top clock structure: trunk, root gates, balanced taps and the trees below
+# Top clock tree: root gates at the slices, one tree over both levels, slice pins matched
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/../common/scan_stitch.tcl
+source [file dirname [info script]]/scan_order.tcl
 load_stage 3_place
 set_platform_dont_use
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set tap_master [$db findMaster BUFx8_ASAP7_75t_L]
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set spine_center [expr {[um [[$block getDieArea] xMax]] / 2.0}]
+set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 proc center {iterm} {
   set box [$iterm getBBox]
@@ -20,55 +21,7 @@ proc put {inst x y} {
   set x [expr {$x - [um [[$inst getMaster] getWidth]] / 2.0}]
   set y [expr {floor($y / 0.27) * 0.27}]
   $inst setLocation [dbu $x] [dbu $y]
-  $inst setOrient R0
   $inst setPlacementStatus PLACED
-}
-
-proc add_buffer {master name input_net x y} {
-  set buffer [odb::dbInst_create $::block $master $name]
-  set output_net [odb::dbNet_create $::block $name]
-  $output_net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $output_net
-  put $buffer $x $y
-  lappend ::structure $buffer
-  return $output_net
-}
-
-proc move_clock_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
-}
-
-proc slice_insertion {} {
-  set file [open $::env(SLICE_LIB_SLOW)]
-  set text [read $file]
-  close $file
-  set unit [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
-  if {[regexp {max_clock_tree_path[^"]*"([-0-9.eE]+)"} $text -> value]} {
-    return [expr {$value * $unit}]
-  }
-  puts "clock: the slice's slow view has no max_clock_tree_path; its insertion is taken as 0"
-  return 0.0
-}
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential]} {
-      lappend sinks $iterm
-    } else {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[clock_sinks [$output getNet]]
-        }
-      }
-    }
-  }
-  return $sinks
 }
 
 proc arrival {iterm} {
@@ -76,268 +29,227 @@ proc arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-proc group_latency {root_net} {
-  set sum 0.0
-  set count 0
-  set low 1e9
-  set high -1e9
-  foreach sink [clock_sinks $root_net] {
-    set latency [arrival $sink]
-    if {[[[$sink getInst] getMaster] isBlock]} {
-      set latency [expr {$latency + $::insertion}]
+proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+
+# Clock pins of registers and blocks below a net, through buffers and the
+# gates that synthesis added
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_gate $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+      }
+    } elseif {[$master isBlock] || [$master isSequential]} {
+      lappend sinks $iterm
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
     }
-    set sum [expr {$sum + $latency}]
-    incr count
-    set low [expr {min($low, $latency)}]
-    set high [expr {max($high, $latency)}]
   }
-  return [list [expr {$count ? $sum / $count : 0.0}] $low $high $count]
+  return $sinks
 }
-
-proc pad_net {net count} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  lassign [$driver getLocation] x y
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  set input $net
-  set base [$net getName]_pad
-  set index 0
-  while {[$::block findNet ${base}_$index] ne "NULL"} { incr index }
-  for {set i 0} {$i < $count} {incr i} {
-    set input [add_buffer $::delay_master ${base}_[expr {$index + $i}] $input \
-      [expr {[um $x] + 1.0}] [um $y]]
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-}
-
-set clock_net [[$block findBTerm clk] getNet]
-set spine_center [expr {[um [[$block getDieArea] xMax]] / 2.0}]
-set structure {}
 
 # Root gates
-# The gate that drives each slice's clk pin goes beside that pin, and the
-# registers that make its enable go beside the gate.
+# Each slice's root gate stands beside the slice's clk pin, and the
+# register that makes its enable beside the gate. That register stays on
+# the balanced tree, so its other loads in the link see no early clock and
+# it can stay on its scan chain. The enable path then has the period less
+# the insertion below the gate, which is enough for a wire of a few
+# microns.
 set root_gates {}
 foreach slice [slice_instances] {
-  set slice_clock [[$slice findITerm clk] getNet]
+  set slice_pin [$slice findITerm clk]
   set gate ""
-  foreach iterm [$slice_clock getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
-      set gate $inst
+  foreach iterm [[$slice_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [is_gate [$iterm getInst]]} {
+      set gate [$iterm getInst]
     }
   }
   if {$gate eq ""} {
     error "clock: no clock gate drives [$slice getName]/clk"
   }
-  lassign [center [$slice findITerm clk]] pin_x pin_y
+  lassign [center $slice_pin] pin_x pin_y
   set side [expr {$pin_x < $spine_center ? 1 : -1}]
+  put $gate [expr {$pin_x + $side * 3.0}] $pin_y
   set enables [driver_registers [[$gate findITerm ENA] getNet] 2]
-  put $gate [expr {$pin_x + $side * 4.0}] $pin_y
   set row 0
   foreach register $enables {
-    put $register [expr {$pin_x + $side * 8.0}] [expr {$pin_y + 0.27 * $row}]
+    put $register [expr {$pin_x + $side * 6.0}] [expr {$pin_y + 0.27 * $row}]
     incr row
   }
-  lappend structure $gate {*}$enables
-  dict set root_gates [$slice getName] [list $gate $enables $pin_y]
+  dict set root_gates [$slice getName] [list $gate $enables]
+}
+detailed_placement
+dict for {slice entry} $root_gates {
+  foreach inst [concat [lindex $entry 0] [lindex $entry 1]] {
+    $inst setPlacementStatus FIRM
+  }
 }
 
-# Each root gate drives its slice's clk pin alone, a short wire. Its link
-# registers hang on a buffer beside it, so their tree can be delayed to
-# meet the slice's own registers without moving the pin.
-set link_nets {}
-foreach {slice entry} $root_gates {
-  lassign $entry gate enables pin_y
-  set gated [[$gate findITerm GCLK] getNet]
-  set slice_pin [[$block findInst $slice] findITerm clk]
-  set loads {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal] && $iterm ne $slice_pin} { lappend loads $iterm }
-  }
-  lassign [center $slice_pin] pin_x
-  set side [expr {$pin_x < $spine_center ? 1 : -1}]
-  set link_net [add_buffer $tap_master link_clock_$slice $gated [expr {$pin_x + $side * 6.0}] [expr {$pin_y - 0.54}]]
-  foreach iterm $loads {
+# Tree
+# One tree from clk covers the spine's registers, the link registers, every
+# gate and the four slice pins. The tree builder balances gated branches
+# against the rest and counts the slices' insertion delay from their slow
+# view, so the spine's registers meet the slices' latest registers.
+set ::clock_tree_built 1
+read_top_constraints
+clock_tree_synthesis -buf_list $::platform_clock_buffers -root_buf BUFx12f_ASAP7_75t_L
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Slice pins at one latency
+# The tree reaches the north gates later than the south ones, since the
+# clock pin is at the south edge. A slice pin that is early by more than
+# half a buffer gets delay buffers between its gate and the pin, which
+# leaves its link registers where the tree put them.
+proc pad_pin {iterm count} {
+  lassign [center $iterm] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set name "[[$iterm getInst] getName]_clock_pad"
+    set index 0
+    while {[$::block findInst ${name}_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $::block $::pad_master ${name}_$index]
+    set net [odb::dbNet_create $::block ${name}_$index]
+    $net setSigType CLOCK
+    set input [$iterm getNet]
     $iterm disconnect
-    $iterm connect $link_net
-  }
-  dict set link_nets $slice $link_net
-}
-
-set south_level [lindex [dict get $root_gates u_slice_sw] 2]
-set north_level [lindex [dict get $root_gates u_slice_nw] 2]
-set middle_level [expr {($south_level + $north_level) / 2.0}]
-set band_level 25.0
-
-# Trunk
-# clk runs from its pin up the middle of the spine. The north taps sit at
-# the end of the trunk; the south taps branch off at their own level
-# through two buffers that stand in for the two trunk segments above, and
-# the spine's own tap drops from the same point to the south band.
-set trunk [add_buffer $trunk_master clk_trunk_0 $clock_net $spine_center 8.0]
-set trunk [add_buffer $trunk_master clk_trunk_1 $trunk $spine_center $south_level]
-set south_branch $trunk
-set trunk [add_buffer $trunk_master clk_trunk_2 $trunk $spine_center $middle_level]
-set north_tap [add_buffer $trunk_master clk_tap_north $trunk $spine_center $north_level]
-
-set south_delay [add_buffer $trunk_master clk_south_delay $south_branch [expr {$spine_center + 3.0}] $south_level]
-set south_tap [add_buffer $trunk_master clk_tap_south $south_delay [expr {$spine_center - 3.0}] $south_level]
-
-set spine_delay [add_buffer $trunk_master clk_spine_delay $south_branch $spine_center $middle_level]
-set spine_tap [add_buffer $trunk_master clk_tap_spine $spine_delay $spine_center $band_level]
-
-foreach {slice entry} $root_gates {
-  lassign $entry gate enables pin_y
-  set tap [expr {$pin_y > $middle_level ? $north_tap : $south_tap}]
-  move_clock_pin $gate CLK $tap
-  foreach register $enables {
-    move_clock_pin $register CLK $tap
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set side [expr {$x < $::spine_center ? 1 : -1}]
+    put $buffer [expr {$x + $side * (1.5 + $i)}] [expr {$y - 0.54}]
   }
 }
 
-# Everything else that clk drove, the spine's own gates among them, moves
-# to the spine tap.
-set spine_sinks {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst getName] ne "clk_trunk_0"} {
-    lappend spine_sinks [list $inst [[$iterm getMTerm] getName]]
+# One buffer goes in at a time, since its delay depends on the wire to the
+# pin, and the step is measured on the way.
+set step 20.0
+set previous {}
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals {}
+  foreach slice [slice_instances] {
+    dict set arrivals [$slice getName] [arrival [$slice findITerm clk]]
   }
-}
-foreach sink $spine_sinks {
-  move_clock_pin {*}$sink $spine_tap
-}
-
-# The structure is legalized once and then held.
-detailed_placement
-foreach inst $structure {
-  $inst setPlacementStatus FIRM
-}
-
-# South taps
-# The south branch is matched to the trunk above it by measurement: while
-# the south gates are early by more than half a buffer, a buffer goes in
-# ahead of the south tap.
-proc gate_arrival {tap} {
-  set sum 0.0
-  set count 0
-  foreach iterm [[$::block findNet $tap] getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set sum [expr {$sum + [arrival $iterm]}]
-      incr count
+  puts "clock: slice pins at $arrivals"
+  dict for {name value} $previous {
+    if {[dict get $arrivals $name] - $value > 1.0} {
+      set step [expr {[dict get $arrivals $name] - $value}]
     }
   }
-  return [expr {$sum / $count}]
-}
-set step 27.0
-set_propagated_clock [all_clocks]
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set gap [expr {[gate_arrival clk_tap_north] - [gate_arrival clk_tap_south]}]
-  puts [format "clock: south gates early by %.1f ps" $gap]
-  if {$gap < $step / 2.0} { break }
-  pad_net [$block findNet clk_south_delay] [expr {max(1, round($gap / $step))}]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set previous {}
+  dict for {name value} $arrivals {
+    if {$latest - $value > $step / 2.0} {
+      pad_pin [[$block findInst $name] findITerm clk] 1
+      dict set previous $name $value
+    }
+  }
+  if {![dict size $previous]} { break }
   detailed_placement
+  estimate_parasitics -placement
+}
+dict for {slice entry} $root_gates {
+  set net [[[$block findInst $slice] findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getInst] setPlacementStatus FIRM }
+  }
 }
 
-# Trees
-# Trees are built below the taps only: on each slice's link net, on every
-# other gate's output and on the spine tap. The slices' clock pins stay on
-# their gates alone, so all four see the same latency.
-set tree_nets [list clk_tap_spine]
-set root_gate_names {}
-foreach {slice entry} $root_gates {
-  lappend root_gate_names [[lindex $entry 0] getName]
-  lappend tree_nets [[dict get $link_nets $slice] getName]
+# Scan order
+# The chains were stitched by location before the tree existed, so they
+# cross between branches at every few flops. Stitched again along the
+# leaves, a hop joins two flops on one leaf net almost everywhere.
+scan_order 8 16
+estimate_parasitics -placement
+
+# Balance over both levels
+# A slice's registers see its pin's arrival plus its own insertion delay,
+# which its slow view gives as min_clock_tree_path and max_clock_tree_path.
+proc view_insertion {kind} {
+  set file [open $::env(SLICE_LIB_SLOW)]
+  set text [read $file]
+  close $file
+  set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.eE]+)}]
+  if {![regexp $pattern $text -> value]} {
+    error "clock: the slice's slow view has no $kind"
+  }
+  return $value
 }
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $root_gate_names} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
+set insertion_min [view_insertion min_clock_tree_path]
+set insertion_max [view_insertion max_clock_tree_path]
+
+proc summary {values} {
+  set values [lsort -real $values]
+  set n [llength $values]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  return [list [expr {$sum / $n}] [lindex $values 0] [lindex $values [expr {$n / 20}]] \
+    [lindex $values [expr {$n * 19 / 20}]] [lindex $values end] $n]
+}
+
+set link_pins {}
+dict for {slice entry} $root_gates {
+  set gated [[[lindex $entry 0] findITerm GCLK] getNet]
+  foreach sink [tree_sinks $gated] {
+    if {![[[$sink getInst] getMaster] isBlock]} {
+      dict lappend link_pins $slice $sink
     }
   }
 }
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $::platform_clock_buffers
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Balance across the levels
-# A slice's registers see its clk pin's arrival plus the insertion delay
-# of its own tree, which its slow timing view gives as max_clock_tree_path.
-# Each group (a slice with its link registers, or the spine's own
-# registers) is measured by its mean latency, and a group that is early
-# gets delay buffers at the root of its tree.
-set insertion [slice_insertion]
-set groups [list spine [$block findNet clk_tap_spine]]
-dict for {slice net} $link_nets {
-  dict set groups $slice $net
+set grouped {}
+dict for {slice sinks} $link_pins {
+  foreach sink $sinks { dict set grouped $sink 1 }
 }
-
-set target 0.0
-foreach slice [slice_instances] {
-  set target [expr {max($target, [arrival [$slice findITerm clk]] + $insertion)}]
+set spine_values {}
+foreach sink [tree_sinks [[$block findBTerm clk] getNet]] {
+  if {[[[$sink getInst] getMaster] isBlock] || [dict exists $grouped $sink]} { continue }
+  lappend spine_values [arrival $sink]
 }
-set means {}
-dict for {name net} $groups {
-  lassign [group_latency $net] mean
-  dict set means $name $mean
-}
-puts "clock: slice registers at [format %.1f $target] ps, groups at $means"
-dict for {name net} $groups {
-  set mean [dict get $means $name]
-  set count [expr {round(($target - $mean) / $step)}]
-  if {$count > 0} {
-    pad_net $net $count
-    puts "clock: $name padded with $count buffers for [format %.0f [expr {$target - $mean}]] ps"
-  }
-}
-detailed_placement
-estimate_parasitics -placement
 
 set balance [open $results/reports/clock_balance.txt w]
-puts $balance [format "slice insertion taken from its slow view: %.0f ps" $insertion]
-puts $balance [format "%-12s %8s %8s %8s %6s" group mean low high sinks]
+puts $balance [format "slice insertion from its slow view: %.1f to %.1f ps" $insertion_min $insertion_max]
+puts $balance [format "%-22s %7s %7s %7s %7s %7s %6s" group mean low p5 p95 high sinks]
 set low_all 1e9
 set high_all -1e9
-dict for {name net} $groups {
-  lassign [group_latency $net] mean low high count
-  puts $balance [format "%-12s %8.1f %8.1f %8.1f %6d" $name $mean $low $high $count]
+set rows [list spine [summary $spine_values]]
+dict for {slice sinks} $link_pins {
+  lappend rows "link $slice" [summary [lmap sink $sinks {arrival $sink}]]
+}
+foreach {name row} $rows {
+  lassign $row mean low p5 p95 high n
+  puts $balance [format "%-22s %7.1f %7.1f %7.1f %7.1f %7.1f %6d" $name $mean $low $p5 $p95 $high $n]
   set low_all [expr {min($low_all, $low)}]
   set high_all [expr {max($high_all, $high)}]
 }
-foreach slice [slice_instances] {
-  set pin_arrival [arrival [$slice findITerm clk]]
-  puts $balance [format "slice pin %-24s %8.1f  registers %8.1f" [$slice getName] \
-    $pin_arrival [expr {$pin_arrival + $insertion}]]
-  set low_all [expr {min($low_all, $pin_arrival + $insertion)}]
-  set high_all [expr {max($high_all, $pin_arrival + $insertion)}]
+puts $balance ""
+puts $balance [format "%-22s %7s %7s %12s" point gate pin registers]
+dict for {slice entry} $root_gates {
+  set pin [arrival [[$block findInst $slice] findITerm clk]]
+  set low [expr {$pin + $insertion_min}]
+  set high [expr {$pin + $insertion_max}]
+  puts $balance [format "%-22s %7.1f %7.1f %5.1f-%5.1f" $slice \
+    [arrival [[lindex $entry 0] findITerm CLK]] $pin $low $high]
+  set low_all [expr {min($low_all, $low)}]
+  set high_all [expr {max($high_all, $high)}]
 }
-foreach pin {clk_tap_north clk_tap_south} {
-  foreach iterm [[$block findNet $pin] getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      puts $balance [format "root gate %-24s %8.1f" [[$iterm getInst] getName] [arrival $iterm]]
-    }
-  }
-}
-puts $balance [format "latency spread over both levels: %.1f ps" [expr {$high_all - $low_all}]]
+puts $balance ""
+puts $balance [format "spread over both levels: %.1f ps (%.1f to %.1f)" \
+  [expr {$high_all - $low_all}] $low_all $high_all]
 close $balance
 
 # Timing repair
-set ::clock_tree_built 1
 read_top_constraints
 estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -corner fast -group_path_count 5 > $results/reports/cts_hold_before.txt
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -347,7 +259,9 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_tns -min
 report_clock_skew
+report_clock_latency
 report_checks -path_delay max -corner slow -group_path_count 5 > $results/reports/cts_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $results/reports/cts_hold_paths.txt
 save_stage 4_cts

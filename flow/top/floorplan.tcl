@@ -103,9 +103,11 @@ source [file dirname [info script]]/../common/scan_swap.tcl
 scan_swap
 
 # Link regions
-# The registers on each slice's pins are held in a strip of the spine
-# beside that slice's pin field, so that the wires into every slice are
-# equally short and one port budget serves all four.
+# The registers on each slice's pins are held in a narrow strip of the
+# spine against that slice's pin field, so that the wires into every slice
+# are equally short and one port budget serves all four. A strip a few
+# registers wide keeps them at their pins; a wider one let the placer pull
+# them towards the middle of the spine.
 proc clock_root {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} { continue }
@@ -123,7 +125,8 @@ foreach slice [slice_instances] {
   lappend slice_clock_nets [[$slice findITerm clk] getNet]
 }
 
-set region_width 30.0
+set region_width 8.0
+set region_gap 1.0
 set link_report [open $results/reports/link_regions.txt w]
 foreach slice [slice_instances] {
   set registers {}
@@ -155,18 +158,16 @@ foreach slice [slice_instances] {
 
   set box [$slice getBBox]
   if {[um [$box xMax]] < $spine_center} {
-    set x0 [expr {[um [$box xMax]] + 2.0}]
+    set x0 [expr {[um [$box xMax]] + $region_gap}]
     set x1 [expr {$x0 + $region_width}]
   } else {
-    set x1 [expr {[um [$box xMin]] - 2.0}]
+    set x1 [expr {[um [$box xMin]] - $region_gap}]
     set x0 [expr {$x1 - $region_width}]
   }
   set y0 [expr {max($pin_low - 5.0, [um [$box yMin]])}]
   set y1 [expr {min($pin_high + 5.0, [um [$box yMax]])}]
 
   set name link_[$slice getName]
-  # The strips are fences, so that the rest of the spine's logic stays
-  # out of the slices' pin escapes.
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

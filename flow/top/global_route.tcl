@@ -24,9 +24,14 @@ estimate_parasitics -global_routing
 # spine counts as one wire through that cut, against the tracks of the
 # spine's width on that layer.
 set block [ord::get_db_block]
+proc center_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set west_edge 0
 set east_edge [[$block getDieArea] xMax]
 set band_top [[$block getDieArea] yMax]
+set north_bottom 0
 foreach slice [slice_instances] {
   set box [$slice getBBox]
   if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
@@ -35,9 +40,13 @@ foreach slice [slice_instances] {
     set east_edge [expr {min($east_edge, [$box xMin])}]
   }
   set band_top [expr {min($band_top, [$box yMin])}]
+  set north_bottom [expr {max($north_bottom, [$box yMin])}]
 }
-set cuts [list band_top $band_top south_pins [expr {$band_top + [dbu 91.5]}] \
-  channel [expr {$band_top + [dbu 185.0]}]]
+set south_clock [tcl::mathfunc::min {*}[lmap slice [slice_instances] {
+  lindex [center_of [$slice findITerm clk]] 1
+}]]
+set cuts [list band_top $band_top south_pins $south_clock \
+  channel [expr {$north_bottom - [dbu 2.0]}]]
 
 set tech [[ord::get_db] getTech]
 set report [open $results/reports/spine_cut.txt w]

@@ -14,7 +14,18 @@ global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -p
 
 # Scan chains
 source [file dirname [info script]]/../common/scan_stitch.tcl
-set chain_lengths [scan_stitch 8]
+set chain_lengths [scan_stitch 8 $::platform_port_buffer]
+
+# The stitch puts each chain's output buffer at the west edge of the core,
+# where the slice has its pins. Here the ports are on the south edge, so
+# the buffers go to them.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set buffer [$block findInst "[string map {[ _ ] {}} [$bterm getName]]_buffer"]
+  if {![string match scan_out* [$bterm getName]] || $buffer eq "NULL"} { continue }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
+}
 global_placement -incremental -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # Electrical repair
