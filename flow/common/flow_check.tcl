@@ -13,12 +13,22 @@ proc flow_check {drc_report} {
       puts "$figure unread"
     }
   }
+  # An input port that drives nothing is listed too; it is counted apart as
+  # an unread input, which the sign-off structure check judges.
   with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
   set count 0
+  set unread 0
   foreach line [split $text \n] {
-    if {[regexp {^\s+\S} $line]} { incr count }
+    if {![regexp {^\s+(\S+)} $line -> name]} { continue }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      incr unread
+    } else {
+      incr count
+    }
   }
   puts "unconstrained_endpoints $count"
+  puts "unread_inputs $unread"
   with_output_to_variable text { check_setup -loops -verbose }
   puts "timing_loops [llength [regexp -all -inline {loop} $text]]"
 

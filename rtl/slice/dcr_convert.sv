@@ -37,7 +37,7 @@ module dcr_convert #(
   // Only the row-wide datapath of 8 lanes is built.
   assert property (@(posedge clk) LANES == 8);
 
-  logic advance;
+  logic advance_next;
 
   // Decoder to staging and sizing
   logic         write_bank;
@@ -47,6 +47,8 @@ module dcr_convert #(
   logic [2:0]   row_index;
   logic         row_bank;
   logic [255:0] row_data;
+  logic [255:0] size_data;
+  logic [7:0]   size_first;
   logic         record_valid;
   logic         record_bank;
   logic [23:0]  record_index;
@@ -64,16 +66,18 @@ module dcr_convert #(
   logic [1:0]   bank_error;
   logic [47:0]  bank_widths;
   logic [1:0]   bank_raw;
+  logic [15:0]  bank_raw_lanes;
   logic [15:0]  bank_sum;
   logic         read_valid;
   logic [2:0]   read_row;
+  logic [7:0]   read_first;
   logic         read_bank;
   logic [255:0] read_data;
 
   dcr_plane_decoder u_decoder (
     .clk             (clk),
     .rst_n           (rst_n),
-    .advance         (advance),
+    .advance_next    (advance_next),
     .tile_valid      (tile_valid),
     .tile_ready      (tile_ready),
     .tile_code       (tile_code),
@@ -90,6 +94,8 @@ module dcr_convert #(
     .row_index       (row_index),
     .row_bank        (row_bank),
     .row_data        (row_data),
+    .size_data       (size_data),
+    .size_first      (size_first),
     .record_valid    (record_valid),
     .record_bank     (record_bank),
     .record_index    (record_index),
@@ -99,11 +105,12 @@ module dcr_convert #(
   dcr_sizer u_sizer (
     .clk         (clk),
     .rst_n       (rst_n),
-    .advance     (advance),
+    .advance_next (advance_next),
     .row_valid   (row_valid),
     .row_index   (row_index),
     .row_bank    (row_bank),
-    .row_data    (row_data),
+    .row_data    (size_data),
+    .row_first   (size_first),
     .size_valid  (size_valid),
     .size_bank   (size_bank),
     .size_widths (size_widths),
@@ -114,7 +121,7 @@ module dcr_convert #(
   dcr_staging u_staging (
     .clk             (clk),
     .rst_n           (rst_n),
-    .advance         (advance),
+    .advance_next    (advance_next),
     .write_valid     (row_valid),
     .write_row       (row_index),
     .write_bank      (row_bank),
@@ -135,9 +142,11 @@ module dcr_convert #(
     .bank_error      (bank_error),
     .bank_widths     (bank_widths),
     .bank_raw        (bank_raw),
+    .bank_raw_lanes  (bank_raw_lanes),
     .bank_sum        (bank_sum),
     .read_valid      (read_valid),
     .read_row        (read_row),
+    .read_first      (read_first),
     .read_bank       (read_bank),
     .read_data       (read_data)
   );
@@ -145,15 +154,17 @@ module dcr_convert #(
   dcr_packer u_packer (
     .clk          (clk),
     .rst_n        (rst_n),
-    .advance      (advance),
+    .advance_next (advance_next),
     .read_valid   (read_valid),
     .read_row     (read_row),
+    .read_first   (read_first),
     .read_bank    (read_bank),
     .read_data    (read_data),
     .bank_index   (bank_index),
     .bank_error   (bank_error),
     .bank_widths  (bank_widths),
     .bank_raw     (bank_raw),
+    .bank_raw_lanes (bank_raw_lanes),
     .bank_sum     (bank_sum),
     .pack_valid   (pack_valid),
     .pack_ready   (pack_ready),

@@ -6,14 +6,16 @@
 // offset and ORs them into the open sector, which leaves as a pack beat when
 // it fills and after the tile's last row. The pipeline and the decoder behind
 // it advance together only while the three-entry output queue has room for
-// every beat the next cycle can produce.
+// every beat the next cycle can produce. Each unit keeps its own registered
+// copies of that advance, made from advance_next.
 module dcr_packer (
   input  logic         clk,
   input  logic         rst_n,
-  output logic         advance,
+  output logic         advance_next,
 
   input  logic         read_valid,
   input  logic [2:0]   read_row,
+  input  logic [7:0]   read_first,
   input  logic         read_bank,
   input  logic [255:0] read_data,
 
@@ -21,6 +23,7 @@ module dcr_packer (
   input  logic [1:0]   bank_error,
   input  logic [47:0]  bank_widths,
   input  logic [1:0]   bank_raw,
+  input  logic [15:0]  bank_raw_lanes,
   input  logic [15:0]  bank_sum,
 
   output logic         pack_valid,
@@ -67,16 +70,36 @@ module dcr_packer (
     return {96'd0, fields[31:0]} | {64'd0, second} | {32'd0, third} | fourth;
   endfunction
 
-  function automatic logic [255:0] rotate_left(input logic [255:0] value, input logic [7:0] amount);
+  // Each quarter of the result takes its selects from its own copy of the
+  // amount, which keeps every copy at a fan-out of 64 a stage.
+  function automatic logic [255:0] rotate_left(input logic [255:0] value, input logic [3:0][7:0] amount);
     logic [255:0] result;
+    logic [255:0] turned;
     result = value;
     for (int k = 0; k < 8; k++) begin
-      if (amount[k]) begin
-        result = (result << (1 << k)) | (result >> (256 - (1 << k)));
+      turned = (result << (1 << k)) | (result >> (256 - (1 << k)));
+      for (int i = 0; i < 256; i++) begin
+        if (amount[i / 64][k]) begin
+          result[i] = turned[i];
+        end
       end
     end
     return result;
   endfunction
+
+  // Local copies of the advance, one for control and one for the datapath
+  logic advance;
+  logic advance_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+      advance_data <= 1'b0;
+    end else begin
+      advance <= advance_next;
+      advance_data <= advance_next;
+    end
+  end
 
   // Prediction
   logic         row_raw;
@@ -87,13 +110,13 @@ module dcr_packer (
   assign base_row = (read_row[1:0] == 2'd0);
 
   dcr_predictor u_predictor (
-    .clk      (clk),
-    .advance  (advance),
-    .in_valid (read_valid),
-    .in_row   (read_data),
-    .in_first_row (base_row),
-    .in_raw   (row_raw),
-    .fields   (fields)
+    .clk          (clk),
+    .advance      (advance_data),
+    .in_valid     (read_valid),
+    .in_row       (read_data),
+    .in_first_row (read_first),
+    .in_raw       (bank_raw_lanes[8 * read_bank +: 8]),
+    .fields       (fields)
   );
 
   // Row layout from the block widths
@@ -109,6 +132,15 @@ module dcr_packer (
   assign left_layout = half_layout(left_width, base_row);
   assign right_layout = half_layout(right_width, base_row);
 
+  // Sector count of the tile being read
+  logic [7:0]  row_sum;
+  logic [3:0]  coded_sectors;
+  logic [3:0]  row_sectors;
+
+  assign row_sum = bank_sum[8 * read_bank +: 8];
+  assign coded_sectors = 4'((12'd407 + 12'(row_sum) * 12'd15) >> 8);
+  assign row_sectors = row_raw ? 4'd8 : coded_sectors;
+
   logic        predicted_valid;
   logic [2:0]  predicted_row;
   logic        predicted_bank;
@@ -117,6 +149,7 @@ module dcr_packer (
   logic [19:0] predicted_right_shifts;
   logic [7:0]  predicted_left_length;
   logic [8:0]  predicted_length;
+  logic [3:0]  predicted_sectors;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,19 +165,20 @@ module dcr_packer (
     if (!rst_n) begin
       predicted_left_shifts <= 20'd0;
       predicted_right_shifts <= 20'd0;
-    end else if (advance && read_valid) begin
+    end else if (advance_data && read_valid) begin
       predicted_left_shifts <= left_layout[19:0];
       predicted_right_shifts <= right_layout[19:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && read_valid) begin
+    if (advance_data && read_valid) begin
       predicted_row <= read_row;
       predicted_bank <= read_bank;
       predicted_raw <= row_raw;
       predicted_left_length <= left_layout[27:20];
       predicted_length <= 9'(left_layout[27:20]) + 9'(right_layout[27:20]);
+      predicted_sectors <= row_sectors;
     end
   end
 
@@ -161,14 +195,30 @@ module dcr_packer (
   assign next_crossing = row_end[8];
   assign next_tail = (predicted_row == 3'd7) & (row_end[7:0] != 8'd0);
 
+  // Beats of the tile so far. The last beat is found by count, because a
+  // tile that ends exactly on a sector edge before row 7 pushes nothing in
+  // its remaining rows.
+  logic [2:0] beat_count;
+  logic [2:0] beats_before;
+  logic [3:0] next_beat;
+  logic       next_first_last;
+
+  assign beats_before = (predicted_row == 3'd0) ? 3'd0 : beat_count;
+  assign next_beat = {1'b0, beats_before} + 4'd1;
+  assign next_first_last = (next_beat == predicted_sectors);
+
   logic         compact_valid;
   logic [2:0]   compact_row;
   logic         compact_bank;
   logic         compact_raw;
   logic         compact_crossing;
   logic         compact_tail;
-  logic [7:0]   compact_left_rotate;
-  logic [7:0]   compact_right_rotate;
+  logic         compact_first_last;
+  logic [3:0]   compact_sectors;
+  logic [3:0][7:0] compact_left_rotate;
+  logic [3:0][7:0] compact_right_rotate;
+  logic [3:0]   compact_head;
+  logic [3:0]   compact_spill;
   logic [127:0] compact_left;
   logic [127:0] compact_right;
 
@@ -182,22 +232,27 @@ module dcr_packer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      compact_left_rotate <= 8'd0;
-      compact_right_rotate <= 8'd0;
-    end else if (advance && predicted_valid) begin
-      compact_left_rotate <= row_offset;
-      compact_right_rotate <= row_offset + predicted_left_length;
+      compact_left_rotate <= '0;
+      compact_right_rotate <= '0;
+    end else if (advance_data && predicted_valid) begin
+      compact_left_rotate <= {4{row_offset}};
+      compact_right_rotate <= {4{row_offset + predicted_left_length}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && predicted_valid) begin
+    if (advance_data && predicted_valid) begin
       offset <= row_offset + predicted_length[7:0];
       compact_row <= predicted_row;
       compact_bank <= predicted_bank;
       compact_raw <= predicted_raw;
       compact_crossing <= next_crossing;
       compact_tail <= next_tail;
+      compact_head <= {4{predicted_row == 3'd0}};
+      compact_spill <= {4{next_crossing}};
+      compact_first_last <= next_first_last;
+      compact_sectors <= predicted_sectors;
+      beat_count <= beats_before + 3'(next_crossing) + 3'(next_tail);
       compact_left <= compact_half(fields[127:0], predicted_left_shifts);
       compact_right <= compact_half(fields[255:128], predicted_right_shifts);
     end
@@ -217,9 +272,21 @@ module dcr_packer (
   logic [23:0]  tile_widths;
 
   assign tile_widths = bank_widths[24 * compact_bank +: 24];
-  assign sector_base = (compact_row == 3'd0) ? {232'd0, compact_raw ? 24'd0 : tile_widths} : sector;
   assign rotated = rotate_left({128'd0, compact_left}, compact_left_rotate) | rotate_left({128'd0, compact_right}, compact_right_rotate);
-  assign keep_mask = {256{1'b1}} << compact_left_rotate;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic [255:0] mask;
+      mask = {256{1'b1}} << compact_left_rotate[g];
+      keep_mask[64 * g +: 64] = mask[64 * g +: 64];
+      if (compact_head[g]) begin
+        sector_base[64 * g +: 64] = (g == 0) ? {40'd0, compact_raw ? 24'd0 : tile_widths} : 64'd0;
+      end else begin
+        sector_base[64 * g +: 64] = sector[64 * g +: 64];
+      end
+    end
+  end
+
   assign emit_data = sector_base | (rotated & keep_mask);
   assign spill_data = rotated & ~keep_mask;
   assign push_first = compact_valid & (compact_crossing | compact_tail);
@@ -227,8 +294,10 @@ module dcr_packer (
   assign emit_first = (compact_row == 3'd0) | first_pending;
 
   always_ff @(posedge clk) begin
-    if (advance && compact_valid) begin
-      sector <= compact_crossing ? spill_data : emit_data;
+    if (advance_data && compact_valid) begin
+      for (int g = 0; g < 4; g++) begin
+        sector[64 * g +: 64] <= compact_spill[g] ? spill_data[64 * g +: 64] : emit_data[64 * g +: 64];
+      end
     end
   end
 
@@ -241,17 +310,9 @@ module dcr_packer (
   end
 
   // Tile record of the beats
-  logic [7:0]  tile_sum;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0] coded_bits;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]  tile_sectors;
   logic [29:0] beat_record;
 
-  assign tile_sum = bank_sum[8 * compact_bank +: 8];
-  assign coded_bits = 12'd407 + 12'(tile_sum) * 12'd15;
-  assign tile_sectors = compact_raw ? 4'd8 : {1'b0, coded_bits[10:8]};
-  assign beat_record = {bank_index[24 * compact_bank +: 24], tile_sectors, compact_raw, bank_error[compact_bank]};
+  assign beat_record = {bank_index[24 * compact_bank +: 24], compact_sectors, compact_raw, bank_error[compact_bank]};
 
   // Output queue
   logic [2:0][255:0] queue_data;
@@ -260,8 +321,10 @@ module dcr_packer (
   logic [2:0]        queue_last;
   logic [1:0]        write_slot;
   logic [1:0]        read_slot;
+  logic [7:0][1:0]   read_lanes;
   logic [1:0]        queue_count;
   logic [1:0]        second_slot;
+  logic [2:0][3:0]   spill_slot;
   logic              pop;
   logic [1:0]        push_count;
 
@@ -269,18 +332,19 @@ module dcr_packer (
   assign pop = pack_valid & pack_ready;
   assign push_count = advance ? ({1'b0, push_first} + {1'b0, push_second}) : 2'd0;
 
+  // Only the slot after the write slot can take spill data, so each slot's
+  // data select is a registered copy, one a quarter row, set with the
+  // write slot.
   always_ff @(posedge clk) begin
-    if (advance && push_first) begin
-      queue_data[write_slot] <= emit_data;
-      queue_record[write_slot] <= beat_record;
-      queue_first[write_slot] <= emit_first;
-      queue_last[write_slot] <= (compact_row == 3'd7) & ~push_second;
-    end
-    if (advance && push_second) begin
-      queue_data[second_slot] <= spill_data;
-      queue_record[second_slot] <= beat_record;
-      queue_first[second_slot] <= 1'b0;
-      queue_last[second_slot] <= 1'b1;
+    for (int q = 0; q < 3; q++) begin
+      if (advance_data && ((push_first && write_slot == 2'(q)) || (push_second && second_slot == 2'(q)))) begin
+        for (int g = 0; g < 4; g++) begin
+          queue_data[q][64 * g +: 64] <= spill_slot[q][g] ? spill_data[64 * g +: 64] : emit_data[64 * g +: 64];
+        end
+        queue_record[q] <= beat_record;
+        queue_first[q] <= emit_first & ~spill_slot[q][0];
+        queue_last[q] <= compact_first_last | spill_slot[q][0];
+      end
     end
   end
 
@@ -288,53 +352,65 @@ module dcr_packer (
     if (!rst_n) begin
       write_slot <= 2'd0;
       read_slot <= 2'd0;
+      read_lanes <= '0;
       queue_count <= 2'd0;
+      spill_slot <= {4'h0, 4'hf, 4'h0};
     end else begin
       if (push_count == 2'd1) begin
         write_slot <= second_slot;
+        for (int q = 0; q < 3; q++) begin
+          spill_slot[q] <= {4{second_slot == 2'((q + 2) % 3)}};
+        end
       end else if (push_count == 2'd2) begin
         write_slot <= (second_slot == 2'd2) ? 2'd0 : second_slot + 2'd1;
+        for (int q = 0; q < 3; q++) begin
+          spill_slot[q] <= {4{second_slot == 2'(q)}};
+        end
       end
       if (pop) begin
         read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+        read_lanes <= {8{(read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1}};
       end
       queue_count <= queue_count + push_count - {1'b0, pop};
     end
   end
 
+  // The tile record and the flags of the head beat are held in a register
+  // of their own, so that the link output reads them straight from flops.
+  // It is loaded with the entry that will be at the head next cycle, or
+  // with the beat being pushed when the queue would otherwise be empty.
   logic [255:0] head_data;
-  logic [29:0]  head_record;
-  logic         head_first;
-  logic         head_last;
+  logic [31:0]  head_record;
+  logic [1:0]   next_read_slot;
+  logic         head_from_push;
 
+  assign next_read_slot = pop ? ((read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1) : read_slot;
+  assign head_from_push = (queue_count == 2'd0) | ((queue_count == 2'd1) & pop);
+
+  always_ff @(posedge clk) begin
+    if (head_from_push) begin
+      head_record <= {beat_record, emit_first, compact_first_last};
+    end else begin
+      head_record <= {queue_record[next_read_slot], queue_first[next_read_slot], queue_last[next_read_slot]};
+    end
+  end
+
+  // The data lanes take their own copies of the read slot.
   always_comb begin
-    case (read_slot)
-      2'd1: begin
-        head_data = queue_data[1];
-        head_record = queue_record[1];
-        head_first = queue_first[1];
-        head_last = queue_last[1];
-      end
-      2'd2: begin
-        head_data = queue_data[2];
-        head_record = queue_record[2];
-        head_first = queue_first[2];
-        head_last = queue_last[2];
-      end
-      default: begin
-        head_data = queue_data[0];
-        head_record = queue_record[0];
-        head_first = queue_first[0];
-        head_last = queue_last[0];
-      end
-    endcase
+    for (int x = 0; x < 8; x++) begin
+      case (read_lanes[x])
+        2'd1: head_data[32 * x +: 32] = queue_data[1][32 * x +: 32];
+        2'd2: head_data[32 * x +: 32] = queue_data[2][32 * x +: 32];
+        default: head_data[32 * x +: 32] = queue_data[0][32 * x +: 32];
+      endcase
+    end
   end
 
   assign pack_valid = (queue_count != 2'd0);
   assign pack_data = head_data;
-  assign pack_first = pack_valid & head_first;
-  assign pack_last = pack_valid & head_last;
-  assign {pack_index, pack_sectors, pack_raw, pack_error} = head_record;
+  assign pack_first = pack_valid & head_record[1];
+  assign pack_last = pack_valid & head_record[0];
+  assign {pack_index, pack_sectors, pack_raw, pack_error} = head_record[31:2];
 
   // Advance next cycle only if the queue can take what the alignment stage
   // will then push.
@@ -350,12 +426,6 @@ module dcr_packer (
     next_count = 3'(queue_count) + 3'(push_count) - 3'(pop);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance <= 1'b0;
-    end else begin
-      advance <= (next_count + 3'(next_pushes)) <= 3'd3;
-    end
-  end
+  assign advance_next = (next_count + 3'(next_pushes)) <= 3'd3;
 
 endmodule

@@ -4,12 +4,13 @@
 // register, then issue its eight rows into a two-stage datapath, one row a
 // cycle. Stage one selects each pixel's plane and reduces A + C y + B x plus
 // the rounding half to a carry-save pair; stage two adds, clamps and registers
-// the row, which is the staging write data. Clear tiles decode as one plane
-// with A = clear and no gradient, raw beats pass through as rows.
+// the row, which is the staging write data, and a copy of it for the sizing
+// pass. Clear tiles decode as one plane with A = clear and no gradient, raw
+// beats pass through as rows.
 module dcr_plane_decoder (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         advance,
+  input  logic         advance_next,
 
   input  logic         tile_valid,
   output logic         tile_ready,
@@ -30,6 +31,8 @@ module dcr_plane_decoder (
   output logic [2:0]   row_index,
   output logic         row_bank,
   output logic [255:0] row_data,
+  output logic [255:0] size_data,
+  output logic [7:0]   size_first,
 
   output logic         record_valid,
   output logic         record_bank,
@@ -41,11 +44,28 @@ module dcr_plane_decoder (
   localparam logic [2:0] CODE_ONE_PLANE = 3'd1;
   localparam logic [2:0] CODE_RAW = 3'd5;
 
+  // Local copies of the pipeline advance, one for control and one for the
+  // wide datapath enables
+  logic advance;
+  logic advance_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+      advance_data <= 1'b0;
+    end else begin
+      advance <= advance_next;
+      advance_data <= advance_next;
+    end
+  end
+
   // Command register
   logic        command_valid;
   logic        command_raw;
   logic        command_clear;
   logic        command_single;
+  logic [1:0]  command_zero_map;
+  logic [2:0]  command_flat;
   logic        command_error;
   logic [1:0]  command_beats;
   logic [23:0] command_index;
@@ -57,6 +77,7 @@ module dcr_plane_decoder (
 
   // Plane rows 1 to 7 from the working registers
   logic        plane_active;
+  logic [4:0]  working_select;
   logic [2:0]  plane_row;
   logic        plane_bank;
   logic [23:0] plane_index;
@@ -74,6 +95,7 @@ module dcr_plane_decoder (
   logic [2:0]  waiting_row;
   logic        waiting_bank;
   logic        raw_pending;
+  logic [7:0]  pending_lanes;
   logic [2:0]  pending_row;
   logic        pending_bank;
 
@@ -89,7 +111,7 @@ module dcr_plane_decoder (
   logic             stage1_valid;
   logic [2:0]       stage1_row;
   logic             stage1_bank;
-  logic             stage1_raw;
+  logic [7:0]       stage1_raw;
   logic [7:0][41:0] stage1_sum;
   logic [7:1][41:1] stage1_carry;
 
@@ -167,6 +189,8 @@ module dcr_plane_decoder (
       command_raw <= (tile_code == CODE_RAW);
       command_clear <= (tile_code == CODE_CLEAR);
       command_single <= (tile_code == CODE_ONE_PLANE);
+      command_zero_map <= {2{(tile_code == CODE_CLEAR) | (tile_code == CODE_ONE_PLANE)}};
+      command_flat <= {3{tile_code == CODE_CLEAR}};
       command_index <= tile_index;
       command_clear_value <= tile_clear;
     end
@@ -186,12 +210,12 @@ module dcr_plane_decoder (
   assign high_wanted = command_valid & ~command_raw & ~command_clear & (command_beats == 2'd1);
 
   always_ff @(posedge clk) begin
-    if (advance && beat_valid && !low_held) begin
+    if (advance_data && beat_valid && !low_held) begin
       capture_low <= beat_data;
     end
-    if (advance && raw_waiting) begin
+    if (advance_data && raw_waiting) begin
       capture_high <= capture_low;
-    end else if (advance && beat_valid && high_wanted) begin
+    end else if (advance_data && beat_valid && high_wanted) begin
       capture_high <= beat_data;
     end
   end
@@ -200,20 +224,24 @@ module dcr_plane_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plane_active <= 1'b0;
+      working_select <= 5'd0;
       plane_row <= 3'd0;
       raw_open <= 1'b0;
       raw_row <= 3'd0;
       raw_waiting <= 1'b0;
       raw_pending <= 1'b0;
+      pending_lanes <= 8'd0;
       next_bank <= 1'b0;
     end else if (advance) begin
       if (start_plane) begin
         plane_active <= 1'b1;
+        working_select <= 5'h1f;
         plane_row <= 3'd1;
       end else if (plane_active) begin
         plane_row <= plane_row + 3'd1;
         if (plane_row == 3'd7) begin
           plane_active <= 1'b0;
+          working_select <= 5'd0;
         end
       end
       if (raw_start) begin
@@ -230,6 +258,7 @@ module dcr_plane_decoder (
       end
       raw_waiting <= raw_row_accept | raw_start;
       raw_pending <= raw_waiting;
+      pending_lanes <= {8{raw_waiting}};
     end
   end
 
@@ -258,13 +287,13 @@ module dcr_plane_decoder (
     end
   end
 
-  // Plane sources: the capture register for row 0, the working registers after
+  // Plane sources: the capture register for row 0, the working registers after.
+  // Each plane and the index map have their own copy of the select.
   logic             use_capture;
   logic [511:0]     capture;
   logic [3:0][41:0] source_a;
   logic [3:0][27:0] source_b;
-  logic [3:0][27:0] source_c;
-  logic [127:0]     source_map;
+  logic [15:0]      source_map;
 
   assign use_capture = ~plane_active;
   assign capture = {capture_high, capture_low};
@@ -279,39 +308,60 @@ module dcr_plane_decoder (
       start_b[p] = capture[96 * p + 40 +: 28];
       start_c[p] = capture[96 * p + 68 +: 28];
     end
-    if (command_clear) begin
+    if (command_flat[0]) begin
       start_a[0] = {2'b00, command_clear_value, 16'h0000};
+    end
+    if (command_flat[1]) begin
       start_b[0] = 28'd0;
+    end
+    if (command_flat[2]) begin
       start_c[0] = 28'd0;
     end
     for (int p = 0; p < 4; p++) begin
-      source_a[p] = use_capture ? start_a[p] : row_start[p];
-      source_b[p] = use_capture ? start_b[p] : step_x[p];
-      source_c[p] = use_capture ? start_c[p] : step_y[p];
+      source_a[p] = working_select[p] ? row_start[p] : start_a[p];
+      source_b[p] = working_select[p] ? step_x[p] : start_b[p];
     end
-    if (!use_capture) begin
-      source_map = {16'h0000, index_map};
-    end else if (command_clear || command_single) begin
-      source_map = 128'd0;
+    if (working_select[4]) begin
+      source_map = index_map[15:0];
+    end else if (command_zero_map[0]) begin
+      source_map = 16'd0;
     end else begin
-      source_map = capture[511:384];
+      source_map = capture[399:384];
     end
   end
 
   // Row starts step by C for the next row. Both sums are formed ahead of the
-  // source select to keep the select's fan-out off the adders.
+  // source select to keep the select's fan-out off the adders. Between
+  // tiles the working registers follow the capture register, so that they
+  // load on the advance alone and the tile start stays off their enables.
   always_ff @(posedge clk) begin
-    if (plane_issue) begin
+    if (advance_data) begin
       for (int p = 0; p < 4; p++) begin
-        if (use_capture) begin
-          row_start[p] <= start_a[p] + {{14{start_c[p][27]}}, start_c[p]};
-        end else begin
+        if (working_select[p]) begin
           row_start[p] <= row_start[p] + {{14{step_y[p][27]}}, step_y[p]};
+        end else begin
+          row_start[p] <= start_a[p] + {{14{start_c[p][27]}}, start_c[p]};
         end
       end
-      step_x <= source_b;
-      step_y <= source_c;
-      index_map <= source_map[127:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_data && !working_select[4]) begin
+      step_x <= start_b;
+      step_y <= start_c;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_data) begin
+      if (working_select[4]) begin
+        index_map <= {16'h0000, index_map[111:16]};
+      end else if (command_zero_map[1]) begin
+        index_map <= 112'd0;
+      end else begin
+        index_map <= capture[511:400];
+      end
     end
   end
 
@@ -381,13 +431,14 @@ module dcr_plane_decoder (
     end
   end
 
+  // Stage one loads on the advance alone, and its valid bit tells the rows.
   always_ff @(posedge clk) begin
-    if (plane_issue | raw_issue) begin
-      stage1_row <= raw_issue ? pending_row : (use_capture ? 3'd0 : plane_row);
-      stage1_bank <= raw_issue ? pending_bank : (use_capture ? next_bank : plane_bank);
-      stage1_raw <= raw_issue;
+    if (advance_data) begin
+      stage1_row <= raw_pending ? pending_row : (use_capture ? 3'd0 : plane_row);
+      stage1_bank <= raw_pending ? pending_bank : (use_capture ? next_bank : plane_bank);
+      stage1_raw <= pending_lanes;
       for (int x = 0; x < 8; x++) begin
-        if (raw_issue) begin
+        if (pending_lanes[x]) begin
           stage1_sum[x] <= {10'd0, capture_high[32 * x +: 32]};
         end else begin
           stage1_sum[x] <= lane_sum[x];
@@ -420,7 +471,7 @@ module dcr_plane_decoder (
       end else begin
         depth = total[39:16];
       end
-      decoded_row[32 * x +: 32] = stage1_raw ? stage1_sum[x][31:0] : {8'h00, depth};
+      decoded_row[32 * x +: 32] = stage1_raw[x] ? stage1_sum[x][31:0] : {8'h00, depth};
     end
   end
 
@@ -432,19 +483,23 @@ module dcr_plane_decoder (
     end
   end
 
+  // The sizing pass reads its own copy of the row, so that the staging
+  // macros and the predictor do not share one set of drivers.
   always_ff @(posedge clk) begin
-    if (advance && stage1_valid) begin
+    if (advance_data && stage1_valid) begin
       row_index <= stage1_row;
       row_bank <= stage1_bank;
       row_data <= decoded_row;
+      size_data <= decoded_row;
+      size_first <= {8{stage1_row[1:0] == 2'd0}};
     end
   end
 
   // A raw row never meets a plane tile's second beat in the high half, and
   // plane and raw rows never meet in stage one.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(advance && raw_waiting && plane_beat && command_beats == 2'd1));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(plane_issue && raw_issue));
 
 endmodule

@@ -8,12 +8,13 @@
 module dcr_sizer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         advance,
+  input  logic         advance_next,
 
   input  logic         row_valid,
   input  logic [2:0]   row_index,
   input  logic         row_bank,
   input  logic [255:0] row_data,
+  input  logic [7:0]   row_first,
 
   output logic         size_valid,
   output logic         size_bank,
@@ -36,16 +37,26 @@ module dcr_sizer (
     return length;
   endfunction
 
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= advance_next;
+    end
+  end
+
   logic [255:0] fields;
 
   dcr_predictor u_predictor (
-    .clk      (clk),
-    .advance  (advance),
-    .in_valid (row_valid),
-    .in_row   (row_data),
-    .in_first_row (row_index[1:0] == 2'd0),
-    .in_raw   (1'b0),
-    .fields   (fields)
+    .clk          (clk),
+    .advance      (advance),
+    .in_valid     (row_valid),
+    .in_row       (row_data),
+    .in_first_row (row_first),
+    .in_raw       (8'd0),
+    .fields       (fields)
   );
 
   // Predicted row

@@ -8,7 +8,7 @@
 module dcr_staging (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         advance,
+  input  logic         advance_next,
 
   input  logic         write_valid,
   input  logic [2:0]   write_row,
@@ -34,13 +34,29 @@ module dcr_staging (
   output logic [1:0]   bank_error,
   output logic [47:0]  bank_widths,
   output logic [1:0]   bank_raw,
+  output logic [15:0]  bank_raw_lanes,
   output logic [15:0]  bank_sum,
 
   output logic         read_valid,
   output logic [2:0]   read_row,
+  output logic [7:0]   read_first,
   output logic         read_bank,
   output logic [255:0] read_data
 );
+
+  // Local copies of the pipeline advance
+  logic advance;
+  logic advance_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+      advance_data <= 1'b0;
+    end else begin
+      advance <= advance_next;
+      advance_data <= advance_next;
+    end
+  end
 
   // Reader: the row read in this cycle
   logic       reading;
@@ -131,6 +147,7 @@ module dcr_staging (
   logic       fetch_valid;
   logic [2:0] fetch_row;
   logic       fetch_bank;
+  logic [7:0] fetch_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,34 +163,41 @@ module dcr_staging (
     if (advance) begin
       fetch_row <= reading_row;
       fetch_bank <= reading_bank;
+      fetch_select <= {8{reading_bank}};
     end
   end
 
   // The macro holds its read data while it is not enabled, so a stall
   // between the access and this register loses nothing.
   always_ff @(posedge clk) begin
-    if (advance && fetch_valid) begin
+    if (advance_data && fetch_valid) begin
       read_row <= fetch_row;
+      read_first <= {8{fetch_row[1:0] == 2'd0}};
       read_bank <= fetch_bank;
-      read_data <= macro_data[fetch_bank];
+      for (int x = 0; x < 8; x++) begin
+        read_data[32 * x +: 32] <= macro_data[fetch_select[x]][32 * x +: 32];
+      end
     end
   end
 
-  // Tile records
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      bank_index[24 * record_bank +: 24] <= record_index;
-      bank_error[record_bank] <= record_error;
-    end
-    if (size_valid) begin
-      bank_widths[24 * size_bank +: 24] <= size_widths;
-      bank_raw[size_bank] <= size_raw;
-      bank_sum[8 * size_bank +: 8] <= size_sum;
+  // Tile records, one enable a bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_record
+    always_ff @(posedge clk) begin
+      if (record_valid && record_bank == 1'(bank)) begin
+        bank_index[24 * bank +: 24] <= record_index;
+        bank_error[bank] <= record_error;
+      end
+      if (size_valid && size_bank == 1'(bank)) begin
+        bank_widths[24 * bank +: 24] <= size_widths;
+        bank_raw[bank] <= size_raw;
+        bank_raw_lanes[8 * bank +: 8] <= {8{size_raw}};
+        bank_sum[8 * bank +: 8] <= size_sum;
+      end
     end
   end
 
   // A bank is never written and read in one cycle.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(advance && write_valid && reading && write_bank == reading_bank));
 
 endmodule

@@ -72,6 +72,7 @@ module convert_tb;
   int           expected_sectors [MAX_TILES];
   bit           expected_raw [MAX_TILES];
   bit           expected_error [MAX_TILES];
+  int           widths_sum [MAX_TILES];
 
   // Model of the decoder and the gradient code
   function automatic void model(input int k);
@@ -168,6 +169,7 @@ module convert_tb;
     end
 
     sum = width[0] + width[1] + width[2] + width[3];
+    widths_sum[k] = sum;
     bits = 152 + 15 * sum;
     sectors = (bits + 255) / 256;
     if (sectors >= 8) begin
@@ -327,6 +329,113 @@ module convert_tb;
     end
   endfunction
 
+  // Zigzag code of bit length exactly width, and its residual
+  function automatic logic [31:0] residual_of_width(input int width);
+    if (width == 0) begin
+      return 32'd0;
+    end else if (width == 1) begin
+      return 32'hffff_ffff;
+    end
+    return 32'd1 << (width - 2);
+  endfunction
+
+  // Tile of chosen block widths: a flat surface where only the last texel of
+  // each block, which no other texel predicts from, carries a residual. A
+  // plane tile takes that texel from a plane of its own through the index
+  // map, so at most three blocks of a plane tile can have a width.
+  function automatic void add_widths_tile(input bit raw, input int width_0, input int width_1,
+                                          input int width_2, input int width_3, input bit isolated);
+    int          k;
+    int          width [4];
+    logic [23:0] depth;
+    width[0] = width_0;
+    width[1] = width_1;
+    width[2] = width_2;
+    width[3] = width_3;
+    k = tile_count;
+    depth = 24'h40_0000 + 24'(pick(24'h40_0000));
+    if (raw) begin
+      add_tile(3'd5, isolated);
+      for (int y = 0; y < 8; y++) begin
+        for (int x = 0; x < 8; x++) begin
+          logic [31:0] value;
+          value = {8'(next_random()), depth};
+          if (x % 4 == 3 && y % 4 == 3) begin
+            value = value + residual_of_width(width[2 * (y / 4) + x / 4]);
+          end
+          tiles_beat[k][y][32 * x +: 32] = value;
+        end
+      end
+      // Every texel of a block shares the top byte of its base.
+      for (int y = 0; y < 8; y++) begin
+        for (int x = 0; x < 8; x++) begin
+          int base_x;
+          int base_y;
+          base_x = 4 * (x / 4);
+          base_y = 4 * (y / 4);
+          tiles_beat[k][y][32 * x + 24 +: 8] = tiles_beat[k][base_y][32 * base_x + 24 +: 8];
+        end
+      end
+    end else begin
+      logic [511:0] planes;
+      int           plane;
+      add_tile(3'd4, isolated);
+      planes = '0;
+      planes[95:0] = {28'd0, 28'd0, depth, 16'(next_random() & 32'h7fff)};
+      plane = 1;
+      for (int block = 0; block < 4; block++) begin
+        if (width[block] != 0 && plane < 4) begin
+          logic [31:0] value;
+          int          i;
+          value = {8'd0, depth} + residual_of_width(width[block]);
+          i = 8 * (4 * (block / 2) + 3) + 4 * (block % 2) + 3;
+          planes[384 + 2 * i +: 2] = 2'(plane);
+          planes[96 * plane +: 96] = {28'd0, 28'd0, value[23:0], 16'(next_random() & 32'h7fff)};
+          plane = plane + 1;
+        end else if (width[block] != 0) begin
+          plane = plane + 1;
+        end
+      end
+      if (plane > 4) begin
+        $fatal(1, "a plane tile carries widths in three blocks at most");
+      end
+      tiles_beat[k][0] = planes[255:0];
+      tiles_beat[k][1] = planes[511:256];
+    end
+    model(k);
+  endfunction
+
+  // Tiles whose code ends exactly on a sector edge, 256 k bits for every
+  // k that a width sum reaches (only k = 2, at a sum of 24), from raw and
+  // from plane input, with the edge before row 7 and at row 7
+  int edge_tiles;
+
+  function automatic void add_edge_tiles(input bit isolated);
+    for (int k = 1; k <= 8; k++) begin
+      int sum;
+      if ((256 * k - 152) % 15 != 0) begin
+        continue;
+      end
+      sum = (256 * k - 152) / 15;
+      if (sum > 4 * 24) begin
+        continue;
+      end
+      for (int raw = 1; raw >= 0; raw--) begin
+        add_widths_tile(raw[0], sum, 0, 0, 0, isolated);
+        add_widths_tile(raw[0], 0, sum, 0, 0, isolated);
+        add_widths_tile(raw[0], sum / 2, sum - sum / 2, 0, 0, isolated);
+        add_widths_tile(raw[0], 0, 0, sum / 2, sum - sum / 2, isolated);
+        add_widths_tile(raw[0], 0, 0, 0, sum, isolated);
+        if (raw == 1) begin
+          add_widths_tile(raw[0], sum / 4, sum / 4, sum / 4, sum - 3 * (sum / 4), isolated);
+        end else begin
+          add_widths_tile(raw[0], sum / 3, 0, sum / 3, sum - 2 * (sum / 3), isolated);
+        end
+        edge_tiles = edge_tiles + 6;
+      end
+    end
+  endfunction
+
   function automatic void add_random_tile(input bit isolated);
     int choice;
     int k;
@@ -392,6 +501,8 @@ module convert_tb;
       shape_raw(k, 32, 32, 32, 32);
       model(k);
     end
+    edge_tiles = 0;
+    add_edge_tiles(1'b1);
     isolated_end = tile_count;
 
     // Back to back with the output always ready
@@ -403,6 +514,7 @@ module convert_tb;
         add_random_tile(1'b0);
       end
     end
+    add_edge_tiles(1'b0);
     burst_end = tile_count;
 
     // Input gaps and output stalls
@@ -560,9 +672,11 @@ module convert_tb;
     int raw_first [9];
     int raw_last [9];
     int seen [9];
+    int edge_seen;
     real interval;
     bit pass;
 
+    edge_seen = 0;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     wait (tile_count > 0);
@@ -585,6 +699,13 @@ module convert_tb;
     end
     for (int k = 0; k < tile_count; k++) begin
       seen[expected_sectors[k]] = seen[expected_sectors[k]] + 1;
+      if (tiles_code[k] != 3'd0 && !expected_raw[k] && (152 + 15 * widths_sum[k]) % 256 == 0) begin
+        edge_seen = edge_seen + 1;
+      end
+    end
+    $display("tiles ending exactly on a sector edge: %0d of %0d made for it", edge_seen, edge_tiles);
+    if (edge_tiles == 0 || edge_seen < edge_tiles) begin
+      pass = 1'b0;
     end
     $display("tiles %0d, pack beats checked %0d, mismatches %0d", tile_count, beats_checked, errors);
     $display("isolated tile latency, last input beat (clear: command) to pack beats:");
