@@ -59,3 +59,13 @@ every layout figure before routing rests on estimated parasitics.
      -
      -
      - bench fails on the RTL as read back by the mutant check
+   * - R05
+     - top
+     - b67766c
+     - detailed route, routed slice views of R03
+     - -95.4
+     - -8.58
+     - +7.6
+     - 1 at global route
+     - 0
+     - die 441.8 x 462.8 um
