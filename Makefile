@@ -165,6 +165,27 @@ check-cases:
 	! TOP_DEF=tests/cases/channels_wide.def SLICE_LEF=tests/cases/channels_slice.lef tools/pnr_script.sh scripts/check_channels.tcl
 	! python3 scripts/power_ratio.py --reports tests/cases/power_idle_clocks_on.json tests/cases/power_workload.json
 
+# Hand-off views
+# The top's netlist, parasitics and constraints come from its routed
+# database; the slice's from its own final stage.
+HANDOFF := $(BUILD)/handoff
+TOP_FINAL := $(TOP_LAYOUT)/dcr_top.v
+
+$(TOP_LAYOUT)/final.hash: $(TOP_LAYOUT)/6_detail_route.odb FORCE
+	@$(call stamp,$(TOP_LAYOUT)/6_detail_route.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC),final)
+
+$(TOP_FINAL): $(TOP_LAYOUT)/final.hash
+	$(top_env) TOP_THREADS=$(THREADS) PNR_THREADS=$(THREADS) tools/pnr_script.sh flow/top/final.tcl > $(TOP_LAYOUT)/final.log 2>&1 \
+		|| { tail -n 20 $(TOP_LAYOUT)/final.log; exit 1; }
+
+.PHONY: handoff
+handoff: layout-slice layout-top $(TOP_FINAL)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_LAYOUT)/dcr_top.gds $(TOP_LAYOUT)/dcr_top.v $(TOP_LAYOUT)/dcr_top_pg.v $(TOP_LAYOUT)/dcr_top.spef $(TOP_LAYOUT)/dcr_top.sdc $(HANDOFF)/
+	cp $(SLICE_LAYOUT)/dcr_slice.gds $(SLICE_LAYOUT)/dcr_slice.lef $(SLICE_LAYOUT)/dcr_slice_slow.lib $(SLICE_LAYOUT)/dcr_slice_fast.lib \
+		$(SLICE_LAYOUT)/dcr_slice.v $(SLICE_LAYOUT)/dcr_slice.spef $(SLICE_LAYOUT)/dcr_slice.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # Equivalence of the slice's final netlist, scan held off, with its RTL
 .PHONY: equiv-slice-final
 equiv-slice-final: $(SLICE_LAYOUT)/9_final.odb
