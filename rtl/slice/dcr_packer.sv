@@ -364,7 +364,7 @@ module dcr_packer (
       end else if (push_count == 2'd2) begin
         write_slot <= (second_slot == 2'd2) ? 2'd0 : second_slot + 2'd1;
         for (int q = 0; q < 3; q++) begin
-          spill_slot[q] <= {4{second_slot == 2'(q)}};
+          spill_slot[q] <= {4{second_slot == 2'((q + 1) % 3)}};
         end
       end
       if (pop) begin
@@ -374,6 +374,10 @@ module dcr_packer (
       queue_count <= queue_count + push_count - {1'b0, pop};
     end
   end
+
+  // Spill select on the slot after the write slot
+  spill_follows_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    spill_slot == {{4{second_slot == 2'd2}}, {4{second_slot == 2'd1}}, {4{second_slot == 2'd0}}});
 
   // The tile record and the flags of the head beat are held in a register
   // of their own, so that the link output reads them straight from flops.

@@ -73,6 +73,8 @@ module convert_tb;
   bit           expected_raw [MAX_TILES];
   bit           expected_error [MAX_TILES];
   int           widths_sum [MAX_TILES];
+  int           widths_bottom [MAX_TILES];
+  bit           tiles_row_7 [MAX_TILES];
 
   // Model of the decoder and the gradient code
   function automatic void model(input int k);
@@ -170,6 +172,7 @@ module convert_tb;
 
     sum = width[0] + width[1] + width[2] + width[3];
     widths_sum[k] = sum;
+    widths_bottom[k] = width[2] + width[3];
     bits = 152 + 15 * sum;
     sectors = (bits + 255) / 256;
     if (sectors >= 8) begin
@@ -216,6 +219,7 @@ module convert_tb;
     tiles_code[k] = code;
     tiles_isolated[k] = isolated;
     tiles_clear[k] = 24'(next_random());
+    tiles_row_7[k] = 1'b0;
     case (code)
       3'd0: tiles_beats[k] = 0;
       3'd1: tiles_beats[k] = 1;
@@ -436,6 +440,44 @@ module convert_tb;
     end
   endfunction
 
+  // Code length ahead of row 7
+  function automatic int bits_before_row_7(input int k);
+    return 152 + 15 * widths_sum[k] - 4 * widths_bottom[k];
+  endfunction
+
+  // Row 7 crosses a sector edge and leaves a tail, so it pushes two beats
+  function automatic bit ends_with_two_beats(input int k);
+    int bits;
+    bits = 152 + 15 * widths_sum[k];
+    return !expected_raw[k] && bits % 256 != 0 && bits / 256 != bits_before_row_7(k) / 256;
+  endfunction
+
+  function automatic bit row_7_pair(input int k);
+    return k > 0 && ends_with_two_beats(k - 1) && ends_with_two_beats(k)
+           && expected_sectors[k] == 2 && bits_before_row_7(k) < 256;
+  endfunction
+
+  // Runs of 2-sector tiles whose code all lies in row 7 past the first
+  // sector edge, so both beats of each come from row 7 and follow two beats
+  // of the tile before. Width sums 7 to 9 in the bottom blocks do this. The
+  // first tile of a run only sets up the one after it.
+  int row_7_tiles;
+
+  function automatic void add_row_7_tiles(input bit isolated);
+    int start;
+    start = tile_count;
+    for (int raw = 1; raw >= 0; raw--) begin
+      add_widths_tile(raw[0], 0, 0, 4, 4, isolated);
+      add_widths_tile(raw[0], 0, 0, 4, 4, isolated);
+      add_widths_tile(raw[0], 0, 0, 3, 4, isolated);
+      add_widths_tile(raw[0], 0, 0, 5, 4, isolated);
+    end
+    for (int k = start + 1; k < tile_count; k++) begin
+      tiles_row_7[k] = 1'b1;
+      row_7_tiles = row_7_tiles + 1;
+    end
+  endfunction
+
   function automatic void add_random_tile(input bit isolated);
     int choice;
     int k;
@@ -502,6 +544,7 @@ module convert_tb;
       model(k);
     end
     edge_tiles = 0;
+    row_7_tiles = 0;
     add_edge_tiles(1'b1);
     isolated_end = tile_count;
 
@@ -514,8 +557,12 @@ module convert_tb;
         add_random_tile(1'b0);
       end
     end
+    add_row_7_tiles(1'b0);
     add_edge_tiles(1'b0);
     burst_end = tile_count;
+
+    // Row 7 pairs again under input gaps and output stalls
+    add_row_7_tiles(1'b0);
 
     // Input gaps and output stalls
     for (int i = 0; i < 200; i++) begin
@@ -673,10 +720,12 @@ module convert_tb;
     int raw_last [9];
     int seen [9];
     int edge_seen;
+    int row_7_seen;
     real interval;
     bit pass;
 
     edge_seen = 0;
+    row_7_seen = 0;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     wait (tile_count > 0);
@@ -702,9 +751,17 @@ module convert_tb;
       if (tiles_code[k] != 3'd0 && !expected_raw[k] && (152 + 15 * widths_sum[k]) % 256 == 0) begin
         edge_seen = edge_seen + 1;
       end
+      if (tiles_row_7[k] && row_7_pair(k)) begin
+        row_7_seen = row_7_seen + 1;
+      end
     end
     $display("tiles ending exactly on a sector edge: %0d of %0d made for it", edge_seen, edge_tiles);
     if (edge_tiles == 0 || edge_seen < edge_tiles) begin
+      pass = 1'b0;
+    end
+    $display("2-sector tiles with both beats from row 7 after a tile ending in two beats: %0d of %0d made for it",
+             row_7_seen, row_7_tiles);
+    if (row_7_tiles == 0 || row_7_seen < row_7_tiles) begin
       pass = 1'b0;
     end
     $display("tiles %0d, pack beats checked %0d, mismatches %0d", tile_count, beats_checked, errors);
