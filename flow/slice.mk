@@ -47,7 +47,8 @@ $(eval $(call slice_stage,resize,5_resize,$(SLICE_LAYOUT)/4_stitch.odb,,$(THREAD
 $(eval $(call slice_stage,cts,6_cts,$(SLICE_LAYOUT)/5_resize.odb,,$(THREADS)))
 $(eval $(call slice_stage,global_route,7_global_route,$(SLICE_LAYOUT)/6_cts.odb,,$(THREADS)))
 $(eval $(call slice_stage,detail_route,8_detail_route,$(SLICE_LAYOUT)/7_global_route.odb,,$(SLICE_ROUTE_THREADS)))
-$(eval $(call slice_stage,final,9_final,$(SLICE_LAYOUT)/8_detail_route.odb,,$(THREADS)))
+$(eval $(call slice_stage,eco,8_eco,$(SLICE_LAYOUT)/8_detail_route.odb,,$(SLICE_ROUTE_THREADS)))
+$(eval $(call slice_stage,final,9_final,$(SLICE_LAYOUT)/8_eco.odb,,$(THREADS)))
 
 # The final stage also writes the DEF, netlist and parasitics.
 $(SLICE_LAYOUT)/dcr_slice.def $(SLICE_LAYOUT)/dcr_slice.v: $(SLICE_LAYOUT)/9_final.odb

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 8_detail_route.odb 1
+load_stage 8_eco.odb 1
 
 filler_placement $platform_fillers
 global_connect
