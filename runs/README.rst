@@ -69,3 +69,13 @@ every layout figure before routing rests on estimated parasitics.
      - 1 at global route
      - 0
      - die 441.8 x 462.8 um
+   * - R06
+     - slice
+     - d49ddb0
+     - routed, ECO
+     - +7.53
+     - 0
+     - +6.94
+     - 0
+     - 0
+     - 155.7 x 204.1 um
