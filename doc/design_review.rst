@@ -38,7 +38,7 @@ First review
      - top ``test=ranges``: 1 tile, 10 from tile 60, 64 at tile 64 and 192
        tiles, each straight after a long barrier, asserting that the
        completion follows the last write response.
-     - open
+     - passes: top ``test=ranges``, bench run at 4d5d7fe
    * - 2
      - Job messages and read data shared one credit pool. With more than 32
        groups a slice, a job waits at the FIFO head for a window slot while
@@ -50,7 +50,7 @@ First review
        never backs up.
      - top: a barrier of 8,448 tiles (33 groups a slice) with a 200-cycle
        round trip completes with every byte right.
-     - open
+     - passes: top ``test=large``, 4d5d7fe
    * - 3
      - Root gates closed while a slice has no job, which is the case in
        reset, so slices never reset, and stale credits overfill the FIFO
@@ -61,7 +61,7 @@ First review
        the links is reset.
      - Four-state simulation from X of every slice output after reset; top
        ``test=reset_core`` with a barrier in the first cycle after release.
-     - open
+     - passes: four-state check of both synthesized netlists, top ``test=reset_core``
    * - 4
      - ``rst_n`` falls inside a write burst while the crossbar is not reset;
        the next burst completes the old one. Synchronously reset handshake
@@ -73,7 +73,7 @@ First review
      - top ``test=reset_core``: ``rst_n`` at random points within bursts,
        with AXI4 protocol assertions, then a barrier in the first cycle
        after release, checked byte by byte.
-     - open
+     - passes: top ``test=reset_core``, 4d5d7fe
    * - 5
      - With 24-bit texels the raw path is dead, and if reachable its re-read
        of staging collides with decoder writes at 8 lanes.
@@ -84,7 +84,7 @@ First review
        rows, so the raw path reads staging once like any tile.
      - slice ``test=workload``: every fourth tile a noisy raw tile among
        plane tiles, asserting the 8-cycle interval and each tile's latency.
-     - open
+     - passes: slice ``test=workload``, interval 7.998, f641b45
    * - 6
      - The spine was sized for 1,700 wires, but all four links cross where
        it leaves the south band: 2,700 signals, 92% of the M5 and M7 tracks
@@ -94,7 +94,7 @@ First review
        the die about 410 by 420 um.
      - Top floorplan with the four abstracts and global route, reading M5
        and M7 use in the spine's southern gcells.
-     - open
+     - holds: 41.6% of M5 and 36.3% of M7 at the cut (R05)
    * - 7
      - Sized for 63% at synthesis, the slice would reach 72 to 80% after
        scan, hold buffers, clock tree and repair.
@@ -103,14 +103,14 @@ First review
        growth).
      - Slice flow through clock tree and repair, with utilization from the
        floorplan check script.
-     - open
+     - holds: 62.0% after scan, tree, repair and ECO (R06)
    * - 8
      - A block's first texel predicted from 0 needs a 25-bit residual for
        depths of 2^23 and up, so no tile reaches half size.
      - medium
      - The block's first texel is a 32-bit base outside the block's width.
      - Reference model unit tests; sector counts in the slice bench.
-     - open
+     - passes: model unit tests, slice ``test=kinds``
    * - 9
      - At half size each port carries 258 beats where 256 fit, so 32 pixels
        a cycle is out of reach. Raw inputs are read-bound at 16. The FIFO
@@ -122,7 +122,7 @@ First review
        stated.
      - top ``test=workload`` printing ``pixels_per_cycle`` and the idle
        write-data cycles.
-     - open
+     - passes: 31.752 pixels a cycle, no idle write cycle (4d5d7fe)
    * - 10
      - The register clock's phase started at the release of ``rst_n``, so
        ``rst_n`` alone stopped or sped up ``cfg_clk`` while the register
@@ -133,7 +133,7 @@ First review
      - top ``test=reset_core``: a register read during ``rst_n`` alone, an
        access in the first ``cfg_clk`` cycle after release, and an assertion
        that ``cfg_clk_phase`` never pauses.
-     - open
+     - passes: top ``test=reset_core``, phase monitor
    * - 11
      - Scan flop delays and derates leave about 525 ps a stage, not 600;
        SLVT flops to win it back would make 21% of a slice SLVT.
@@ -142,7 +142,7 @@ First review
        RVT.
      - Slow-corner timing of the placed slice with scan flops and derates,
        and the SLVT share.
-     - open
+     - holds in the slice: routed with scan flops and derates, SLVT 5.0% (R06); open at the top (R05)
    * - 12
      - Two metadata SRAMs side by side put one's pins against the other's
        back, with no room for its nets or hold buffers.
@@ -150,22 +150,23 @@ First review
      - The staging SRAMs and the color metadata SRAM form one column; the
        depth metadata SRAM stands clear with 10 um free on its pin side.
      - The floorplan check of macro pin sides, and slice global route.
-     - open
+     - passes: floorplan check, 23 items (R06)
    * - 13
      - The latency steps added to 35 cycles against 32, and a clear tile has
        no last beat to count from.
      - medium
-     - A cycle table of about 28 cycles, and a clear tile counted from the
-       cycle its metadata code is read.
+     - A cycle table of about 28 cycles. A clear tile is counted from the
+       arrival of its group's metadata beat at the pins, which a testbench
+       can see and which is stricter than the cycle its code is read.
      - slice ``test=workload``: latency of lone plane, clear and raw tiles.
-     - open
+     - passes: 29 cycles worst, clear tile (f641b45)
    * - 14
      - A descriptor rewritten, or half of a base written, while a queued
        barrier names it changes that barrier's addresses.
      - medium
      - The spine copies the descriptor into the queue entry at accept.
      - top: a descriptor write in the cycle after a command is accepted.
-     - open
+     - passes: top ``test=descriptors``
    * - 15
      - The kit's SRAM models OR new data into the old word, and the 64x256
        ships only a stub, so reused metadata slots read old and new codes
@@ -174,21 +175,21 @@ First review
      - The project's own SRAM models overwrite, and color metadata bytes are
        gathered into whole words before they are written.
      - Two barriers over the same window slots.
-     - open
+     - passes: top ``test=descriptors``, slice ``test=window``
    * - 16
      - A command that completes at once with an error could overtake the
        barrier still running.
      - low
      - Completions leave in queue order.
      - top: an invalid command queued behind a long barrier.
-     - open
+     - passes: top ``test=errors``
    * - 17
      - The number of AXI IDs a slice uses was not stated, and the in-order
        FIFO and response count rely on in-order return.
      - low
      - Each slice uses one ID, its slice index, on its side's port.
      - AXI4 ordering assertions in the top bench's memory model.
-     - open
+     - passes: memory model assertions in every top run
 
 Second review
 -------------
@@ -213,7 +214,7 @@ Second review
        them.
      - slice and top: a barrier from tile 100, count 10, changes only those
        tiles and their metadata bytes.
-     - open
+     - passes: slice ``test=partial``, top ``test=ranges``
    * - S2
      - ``cfg_rst_n`` alone falls near a ``cfg_clk`` edge. The synchronously
        reset descriptor bits clear on different edges, and a command
@@ -225,7 +226,7 @@ Second review
        after the command port has closed.
      - top ``test=reset_cfg``: ``cfg_rst_n`` alone during a running barrier
        and register traffic, a command offered throughout.
-     - open
+     - passes: top ``test=reset_cfg``, two seeds
    * - S3
      - An isolated tile that codes to one sector could leave only when its
        last row was packed, about 35 cycles after its last beat, because the
@@ -237,7 +238,7 @@ Second review
        still read once a tile, and the rows are no longer held in flops.
      - slice ``test=workload``: latency of an isolated tile of each coded
        size from 1 to 8 sectors and raw.
-     - open
+     - passes: slice ``test=workload``, 21 to 28 cycles for 1 to 8 sectors
    * - S4
      - Holding every root gate open in reset also opens the ``cfg_clk``
        gate, so ``rst_n`` alone doubles the register clock and a register
@@ -247,4 +248,4 @@ Second review
        ``cfg_clk`` gate follows its toggle flop alone.
      - top ``test=reset_core``: ``cfg_clk`` period checked by assertion
        during ``rst_n`` alone, with register traffic.
-     - open
+     - passes: top ``test=reset_core``, two seeds

@@ -109,27 +109,27 @@ first W beat, and up to four AWs may run ahead of their data.
 AXI4-Lite subordinate port (``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ====  =====  ================================================
-signal             dir   width
-=================  ====  =====  ================================================
-``s_axil_awaddr``  in    12
-``s_axil_awvalid`` in    1
-``s_axil_awready`` out   1
-``s_axil_wdata``   in    32
-``s_axil_wstrb``   in    4
-``s_axil_wvalid``  in    1
-``s_axil_wready``  out   1
-``s_axil_bresp``   out   2
-``s_axil_bvalid``  out   1
-``s_axil_bready``  in    1
-``s_axil_araddr``  in    12
-``s_axil_arvalid`` in    1
-``s_axil_arready`` out   1
-``s_axil_rdata``   out   32
-``s_axil_rresp``   out   2
-``s_axil_rvalid``  out   1
-``s_axil_rready``  in    1
-=================  ====  =====  ================================================
+===================  ====  =====  ================================================
+signal               dir   width
+===================  ====  =====  ================================================
+``s_axil_awaddr``    in    12
+``s_axil_awvalid``   in    1
+``s_axil_awready``   out   1
+``s_axil_wdata``     in    32
+``s_axil_wstrb``     in    4
+``s_axil_wvalid``    in    1
+``s_axil_wready``    out   1
+``s_axil_bresp``     out   2
+``s_axil_bvalid``    out   1
+``s_axil_bready``    in    1
+``s_axil_araddr``    in    12
+``s_axil_arvalid``   in    1
+``s_axil_arready``   out   1
+``s_axil_rdata``     out   32
+``s_axil_rresp``     out   2
+``s_axil_rvalid``    out   1
+``s_axil_rready``    in    1
+===================  ====  =====  ================================================
 
 The register master runs on ``cfg_clk`` and takes its phase from
 ``cfg_clk_phase``. A write is accepted when both ``awvalid`` and ``wvalid``
@@ -175,40 +175,40 @@ Descriptor ``d`` (0 to 3) lies at ``0x20 d`` above the offsets given for it.
 Where requests meet
 -------------------
 
-=========================================  ====================================
-case                                       outcome
-=========================================  ====================================
-descriptor written while a barrier that    the barrier keeps the copy taken
-names it is queued or running              when its command was accepted
-descriptor written in the cycle a command  the command copies the register
-naming it is accepted                      contents from before the write
-half of a 40-bit base written when a       the command copies the half-written
-command is accepted                        base. Software clears ``valid``
-                                           before rewriting a descriptor that
-                                           a command may name.
-two barriers on one surface                they run one after the other in
-                                           queue order, the second reading
-                                           what the first wrote
-register read and write to one address     the read returns the value before
-in one cycle                               the write
-command while the queue holds four         ``bar_cmd_ready`` is low; the
-                                           command waits
-command while ``rst_n`` or ``cfg_rst_n``   ``bar_cmd_ready`` is low
-is asserted
-register access while ``cfg_rst_n`` is     no ready or valid is raised; the
-asserted                                   access waits for the release
-register access in the first ``cfg_clk``  served normally
-cycle after ``cfg_rst_n`` is released
-register access while ``rst_n`` alone is   served normally; ``cfg_clk`` keeps
-asserted                                   its rate and phase
-command in the first cycles after           accepted from the fourth cycle
-``rst_n`` is released                      after release at the pin (two in the
-                                           reset synchronizer, two in the
-                                           spine's reset copy)
-AXI error response                         see the specification, Errors
-invalid command queued behind a running    completes after that barrier, in
-barrier                                    queue order
-=========================================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - outcome
+   * - A descriptor is written while a barrier that names it is queued or running.
+     - The barrier keeps the copy taken when its command was accepted.
+   * - A descriptor is written in the cycle a command naming it is accepted.
+     - The command copies the register contents from before the write.
+   * - A command naming a descriptor is accepted in a later cycle than the write.
+     - The command copies the written value.
+   * - Half of a 40-bit base is written when a command is accepted.
+     - The command copies the half-written base. Software clears ``valid`` before rewriting a descriptor that a command may name.
+   * - Two barriers name one surface.
+     - They run one after the other in queue order, the second reading what the first wrote.
+   * - A register is read and written in one cycle.
+     - The read returns the value before the write.
+   * - A command arrives while the queue holds four.
+     - ``bar_cmd_ready`` is low and the command waits.
+   * - A command arrives while ``rst_n`` or ``cfg_rst_n`` is asserted.
+     - ``bar_cmd_ready`` is low.
+   * - A register access arrives while ``cfg_rst_n`` is asserted.
+     - No ready or valid is raised, and the access waits for the release.
+   * - A register access arrives in the first ``cfg_clk`` cycle after ``cfg_rst_n`` is released.
+     - It is served normally.
+   * - A register access arrives while ``rst_n`` alone is asserted.
+     - It is served normally, and ``cfg_clk`` keeps its rate and phase.
+   * - A command waits while ``rst_n`` is released.
+     - It is accepted in the fourth cycle after release at the pin (two in the reset synchronizer, two in the spine's reset copy), and in the fifth after ``cfg_rst_n``.
+   * - A read or write gets an error response.
+     - See the specification, Errors.
+   * - An invalid command is queued behind a running barrier.
+     - It completes after that barrier, in queue order.
 
 Slice ports
 -----------

@@ -107,28 +107,28 @@ Depth tile formats
 Each tile has a 4-bit depth metadata code. In a group's metadata beat, tile
 ``64 g + i`` has its code in bits ``4 i + 3`` to ``4 i``.
 
-======  ===========  ==============  =================================================
-code    kind         beats read      decoded texel
-======  ===========  ==============  =================================================
-0       clear        0               ``{8'h00, clear_value}``
-1       one plane    1               plane 0 at every pixel
-2 to 4  2 to 4       2               the plane that the pixel's index selects
-        planes
-5       raw          8               the 32-bit container as stored
-6 to 15 reserved     0               none; the tile is left as it is and the barrier
-                                     completes with an error
-======  ===========  ==============  =================================================
+========  ===========  ==============  =================================================
+code      kind         beats read      decoded texel
+========  ===========  ==============  =================================================
+0         clear        0               ``{8'h00, clear_value}``
+1         one plane    1               plane 0 at every pixel
+2 to 4    2 to 4       2               the plane that the pixel's index selects
+          planes
+5         raw          8               the 32-bit container as stored
+6 to 15   reserved     0               none; the tile is left as it is and the barrier
+                                       completes with an error
+========  ===========  ==============  =================================================
 
 The data of a tile is taken as one little-endian bit string, beat ``b``
-holding bits ``256 b + 255`` to ``256 b``.
+holding  bits ``256 b + 255`` to ``256 b``.
 
 Plane tiles
 ~~~~~~~~~~~
 
 Plane ``p`` occupies bits ``96 p + 95`` to ``96 p``, for ``p`` = 0 to 3. Its
-fields are two's complement fixed point with 16 fraction bits:
+fields   are two's complement fixed point with 16 fraction bits:
 
-==========  ==========  ======================================
+============  ==========  ======================================
 bits        field       format
 ==========  ==========  ======================================
 39:0        ``A``       unsigned, 24 integer bits (Q24.16)

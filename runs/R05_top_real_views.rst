@@ -12,14 +12,14 @@ that counts the slices' insertion from their slow view, re-stitched the spine
 chains along the tree's leaves, and narrowed the link strips to 8 um beside
 each slice's pins.
 
-================  ==================  =========  ============  ==============
-stage             setup WNS / TNS     hold       hold buffers  other
-================  ==================  =========  ============  ==============
-placement         -81.7 ps / -0.58 ns                          ideal clocks
-clock tree        -145.7 / -13.8      +4.5 ps    6,169
-global route      -116.4 / -10.3      +7.7       9,963         overflow 1
-routed            -95.4 / -8.58       +7.6       9,963         0 violations
-================  ==================  =========  ============  ==============
+================  ====================  =========  ============  ==============
+stage             setup WNS / TNS       hold       hold buffers  other
+================  ====================  =========  ============  ==============
+placement         -81.7 ps / -0.58 ns                            ideal clocks
+clock tree        -145.7 / -13.8        +4.5 ps    6,169
+global route      -116.4 / -10.3        +7.7       9,963         overflow 1
+routed            -95.4 / -8.58         +7.6       9,963         0 violations
+================  ====================  =========  ============  ==============
 
 Where the spine leaves the south band, global route uses 41.6% of M5 and
 36.3% of M7, so the 125 um spine stands.
