@@ -120,15 +120,15 @@ code      kind         beats read      decoded texel
 ========  ===========  ==============  =================================================
 
 The data of a tile is taken as one little-endian bit string, beat ``b``
-holding  bits ``256 b + 255`` to ``256 b``.
+holding bits ``256 b + 255`` to ``256 b``.
 
 Plane tiles
 ~~~~~~~~~~~
 
 Plane ``p`` occupies bits ``96 p + 95`` to ``96 p``, for ``p`` = 0 to 3. Its
-fields   are two's complement fixed point with 16 fraction bits:
+fields are two's complement fixed point with 16 fraction bits:
 
-============  ==========  ======================================
+==========  ==========  ======================================
 bits        field       format
 ==========  ==========  ======================================
 39:0        ``A``       unsigned, 24 integer bits (Q24.16)
@@ -233,14 +233,14 @@ All bursts are INCR with 32-byte beats (``AxSIZE`` = 5), ``AxCACHE`` =
 on its side's port, equal to its slice index, so its reads return in order and
 its write responses come back in order.
 
-=====================  ======  ===================================  ============
-access                 beats   address                              strobes
-=====================  ======  ===================================  ============
-depth metadata read    1       ``depth_meta_base + 32 g``
-tile read              1, 2, 8 ``tile_base + 256 t``
-tile write             ``S``   ``tile_base + 256 t``                all set
-color metadata write   2       ``color_meta_base + 64 g``           one a tile
-=====================  ======  ===================================  ============
+=====================  =======  ===================================  ============
+access                 beats    address                              strobes
+=====================  =======  ===================================  ============
+depth metadata read    1        ``depth_meta_base + 32 g``
+tile read              1, 2, 8  ``tile_base + 256 t``
+tile write             ``S``    ``tile_base + 256 t``                all set
+color metadata write   2        ``color_meta_base + 64 g``           one a tile
+=====================  =======  ===================================  ============
 
 Slices 0 and 1 (``u_slice_sw``, ``u_slice_nw``) use manager port 0 and slices
 2 and 3 (``u_slice_se``, ``u_slice_ne``) use manager port 1.
