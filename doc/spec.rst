@@ -382,30 +382,30 @@ Converter interface
 The converter (``dcr_convert``) sits between the link input and the link
 output, on valid and ready handshakes.
 
-===================  ====  ===================================================
-signal               dir   meaning
-===================  ====  ===================================================
-``tile_valid``       in    a tile command
-``tile_ready``       out
-``tile_code[2:0]``   in    0 clear, 1 to 4 planes, 5 raw
-``tile_index[23:0]`` in    tile number, passed to the output
-``tile_clear[23:0]`` in    clear value
-``beat_valid``       in    a data beat of the oldest tile that still needs one
-``beat_ready``       out
-``beat_data[255:0]`` in
-``beat_error``       in    the beat came with an error response
-``pack_valid``       out   a beat of a converted tile
-``pack_ready``       in
-``pack_first``       out
-``pack_last``        out
-``pack_data[255:0]`` out
-``pack_index[23:0]`` out   held for the whole tile
-``pack_sectors[3:0]`` out  1 to 8, held for the whole tile
-``pack_raw``         out   held for the whole tile
-``pack_error``       out   some beat of the tile had an error, held for the
-                           whole tile; the link output drops the tile's beats
-                           and writes nothing
-===================  ====  ===================================================
+======================  ====  ===================================================
+signal                  dir   meaning
+======================  ====  ===================================================
+``tile_valid``          in    a tile command
+``tile_ready``          out
+``tile_code[2:0]``      in    0 clear, 1 to 4 planes, 5 raw
+``tile_index[23:0]``    in    tile number, passed to the output
+``tile_clear[23:0]``    in    clear value
+``beat_valid``          in    a data beat of the oldest tile that still needs one
+``beat_ready``          out
+``beat_data[255:0]``    in
+``beat_error``          in    the beat came with an error response
+``pack_valid``          out   a beat of a converted tile
+``pack_ready``          in
+``pack_first``          out
+``pack_last``           out
+``pack_data[255:0]``    out
+``pack_index[23:0]``    out   held for the whole tile
+``pack_sectors[3:0]``   out   1 to 8, held for the whole tile
+``pack_raw``            out   held for the whole tile
+``pack_error``          out   some beat of the tile had an error, held for the
+                              whole tile; the link output drops the tile's beats
+                              and writes nothing
+======================  ====  ===================================================
 
 ``tile_code`` is 0 to 5. A tile command is followed by exactly as many beats
 as its code reads (0, 1, 2 or 8), the first of them no earlier than the cycle
