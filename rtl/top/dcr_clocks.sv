@@ -106,15 +106,20 @@ module dcr_clocks (
 
   assign cfg_clk_phase = toggle_q;
 
-  // slice root gates
+  // Slice root gates. Each gate has an enable flop of its own, placed beside
+  // it, because the copy that the links read spans a whole link strip and
+  // its buffers ate the short window that a root gate's enable has.
   logic [3:0]      enable_q;
+  logic [3:0]      gate_enable_q;
   logic [3:0][1:0] reset_pipe;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       enable_q <= 4'hf;
+      gate_enable_q <= 4'hf;
     end else begin
       enable_q <= need_clock;
+      gate_enable_q <= need_clock;
     end
   end
 
@@ -128,7 +133,7 @@ module dcr_clocks (
   for (genvar s = 0; s < 4; s++) begin : g_slice_gate
     dcr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (enable_q[s]),
+      .enable      (gate_enable_q[s]),
       .test_enable (scan_en),
       .gated_clk   (slice_clk[s])
     );
@@ -137,5 +142,7 @@ module dcr_clocks (
   end
 
   assign slice_gate_open = enable_q;
+
+  gate_enable_copies : assert property (@(posedge clk) disable iff (!core_rst_n) gate_enable_q == enable_q);
 
 endmodule

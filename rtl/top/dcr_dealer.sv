@@ -138,16 +138,25 @@ module dcr_dealer (
   assign bar_done_tag = done_tag_q;
   assign bar_done_error = done_error_q;
 
-  // Counters, cleared by rst_n and left to wrap. Each keeps a flop that
-  // tells when its low half is all ones, so the high half needs no carry
-  // chain through the low one.
+  // Counters, cleared by rst_n and left to wrap. They count one cycle after
+  // the handshake, from flops, because bar_done_ready arrives late and must
+  // not reach the counters' clock gates. Each keeps a flop that tells when
+  // its low half is all ones, so the high half needs no carry chain through
+  // the low one.
   logic done_step;
   logic error_step;
   logic done_low_full_q;
   logic error_low_full_q;
 
-  assign done_step = taken;
-  assign error_step = taken && done_error_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_step <= 1'b0;
+      error_step <= 1'b0;
+    end else begin
+      done_step <= taken;
+      error_step <= taken && done_error_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

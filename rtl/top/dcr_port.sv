@@ -5,8 +5,9 @@
 // robin and its slice and length are queued, so W follows the AW order burst
 // by burst and the next burst starts in the cycle after the last beat of the
 // one before. R and B are always taken and routed to the slice of their ID.
-// Every decision that a ready input takes part in is prepared in flops, so
-// the ready passes one or two gates before it fans out.
+// AR, AW and W each leave through a two-entry FIFO that is filled while it
+// has room, so every load, pop and count behind it depends on flops alone,
+// and a ready input only pops that FIFO.
 
 module dcr_port #(
   parameter int PORT = 0
@@ -100,11 +101,10 @@ module dcr_port #(
   logic             ar_load;
   logic             ar_pick;
   logic             ar_last_pick;
-  logic             ar_valid_q;
-  logic [39:0]      ar_addr_q;
-  logic [3:0]       ar_len_q;
-  logic             ar_id_q;
   logic [1:0]       req_credit_q;
+  logic             ar_out_empty;
+  logic             ar_out_full;
+  logic [44:0]      ar_out;
 
   for (genvar j = 0; j < 2; j++) begin : g_ar
     dcr_fifo #(.WIDTH(44), .DEPTH(4), .COPIES(1)) u_fifo (
@@ -128,38 +128,38 @@ module dcr_port #(
     end
   end
 
-  assign ar_load = (!ar_valid_q || m_arready) && (ar_empty != 2'b11);
+  assign ar_load = !ar_out_full && (ar_empty != 2'b11);
   assign ar_pop[0] = ar_load && !ar_pick;
   assign ar_pop[1] = ar_load && ar_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ar_valid_q <= 1'b0;
       ar_last_pick <= 1'b0;
       req_credit_q <= 2'b00;
     end else begin
       if (ar_load) begin
-        ar_valid_q <= 1'b1;
         ar_last_pick <= ar_pick;
-      end else if (m_arready) begin
-        ar_valid_q <= 1'b0;
       end
       req_credit_q <= ar_pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_load) begin
-      ar_addr_q <= ar_head[ar_pick][43:4];
-      ar_len_q <= ar_head[ar_pick][3:0];
-      ar_id_q <= ar_pick;
-    end
-  end
+  // AR output: slice, address and length
+  dcr_fifo #(.WIDTH(45), .DEPTH(2), .COPIES(1)) u_ar_out (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (ar_load),
+    .push_data ({ar_pick, ar_head[ar_pick]}),
+    .pop       (m_arready && !ar_out_empty && rst_n_sync),
+    .head      (ar_out),
+    .empty     (ar_out_empty),
+    .full      (ar_out_full)
+  );
 
-  assign m_arvalid = ar_valid_q && rst_n_sync;
-  assign m_araddr = ar_addr_q;
-  assign m_arlen = {4'd0, ar_len_q};
-  assign m_arid = ar_id_q ? ID1 : ID0;
+  assign m_arvalid = !ar_out_empty && rst_n_sync;
+  assign m_araddr = ar_out[43:4];
+  assign m_arlen = {4'd0, ar_out[3:0]};
+  assign m_arid = ar_out[44] ? ID1 : ID0;
   assign req_credit = req_credit_q;
 
   // R and B are always taken once out of reset. The ready outputs have flops
@@ -197,6 +197,8 @@ module dcr_port #(
     end
   end
 
+  // The data flops hold between beats. m_rvalid reaches their clock gate
+  // through the port buffer alone.
   always_ff @(posedge clk) begin
     if (m_rvalid) begin
       r_resp_q <= m_rresp;
@@ -255,33 +257,32 @@ module dcr_port #(
   logic        aw_load;
   logic        aw_pick;
   logic        aw_last_pick;
-  logic        aw_valid_q;
-  logic [39:0] aw_addr_q;
-  logic [3:0]  aw_len_q;
-  logic        aw_id_q;
+  logic        aw_out_empty;
+  logic        aw_out_full;
+  logic [44:0] aw_out;
 
-  // The order queue holds the slice and length of each burst whose AW has
-  // gone. It shifts toward entry 0, so its head comes straight from flops.
-  // The head's slice is kept again in one flop for each group of W lanes.
-  // aw_load and order_pop come from ready inputs, so the next state is
-  // prepared for each of them and they only pick.
-  logic [3:0][4:0]        order_q;
-  logic [3:0][4:0]        order_next;
-  logic [4:0]             order_entry;
+  // The order queue holds the slice, a single-beat flag and the length of
+  // each burst whose AW has gone. It shifts toward entry 0, so its head
+  // comes straight from flops. The head's slice is kept again in one flop
+  // for each group of W lanes.
+  logic [3:0][5:0]        order_q;
+  logic [3:0][5:0]        order_next;
+  logic [5:0]             order_entry;
   logic [4:0]             order_tail;
   logic [2:0]             order_count;
   logic                   order_empty_q;
   logic                   order_empty_next;
   logic                   order_full_q;
+  logic                   order_single_q;
   logic [1:0]             pop_ready_q;
   logic                   order_head;
   logic [3:0]             order_length;
   logic                   order_pop;
   logic [HEAD_COPIES-1:0] order_head_copy;
 
-  assign order_head = order_q[0][4];
+  assign order_head = order_q[0][5];
   assign order_length = order_q[0][3:0];
-  assign order_entry = {aw_pick, aw_head[aw_pick][3:0]};
+  assign order_entry = {aw_pick, (aw_head[aw_pick][3:0] == 4'd0), aw_head[aw_pick][3:0]};
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -290,7 +291,7 @@ module dcr_port #(
     order_tail[4] = (order_count == 3'd4);
     for (int i = 0; i < 4; i++) begin
       if (order_pop) begin
-        order_next[i] = (aw_load && order_tail[i + 1]) ? order_entry : ((i < 3) ? order_q[(i + 1) % 4] : 5'd0);
+        order_next[i] = (aw_load && order_tail[i + 1]) ? order_entry : ((i < 3) ? order_q[(i + 1) % 4] : 6'd0);
       end else begin
         order_next[i] = (aw_load && order_tail[i]) ? order_entry : order_q[i];
       end
@@ -299,21 +300,22 @@ module dcr_port #(
 
   assign order_empty_next = !aw_load && (order_pop ? order_tail[1] : order_empty_q);
 
-  // Each beat FIFO pops under a flop of its own, so m_wready meets one gate
-  // before each of its loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_count <= 3'd0;
       order_empty_q <= 1'b1;
       order_full_q <= 1'b0;
+      order_single_q <= 1'b0;
       pop_ready_q <= 2'b00;
     end else begin
-      pop_ready_q[0] <= !order_empty_next && !order_next[0][4];
-      pop_ready_q[1] <= !order_empty_next && order_next[0][4];
+      pop_ready_q[0] <= !order_empty_next && !order_next[0][5];
+      pop_ready_q[1] <= !order_empty_next && order_next[0][5];
       if (aw_load && !order_pop) begin
         order_count <= order_count + 3'd1;
+        order_single_q <= (order_count == 3'd0);
       end else if (order_pop && !aw_load) begin
         order_count <= order_count - 3'd1;
+        order_single_q <= (order_count == 3'd2);
       end
       order_empty_q <= order_empty_next;
       order_full_q <= !order_pop && (aw_load ? order_tail[3] : order_full_q);
@@ -322,7 +324,7 @@ module dcr_port #(
 
   always_ff @(posedge clk) begin
     order_q <= order_next;
-    order_head_copy <= {HEAD_COPIES{order_next[0][4]}};
+    order_head_copy <= {HEAD_COPIES{order_next[0][5]}};
   end
 
   always_comb begin
@@ -333,49 +335,56 @@ module dcr_port #(
     end
   end
 
-  assign aw_load = (!aw_valid_q || m_awready) && !order_full_q && (aw_empty != 2'b11);
+  assign aw_load = !aw_out_full && !order_full_q && (aw_empty != 2'b11);
   assign aw_pop[0] = aw_load && !aw_pick;
   assign aw_pop[1] = aw_load && aw_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_valid_q <= 1'b0;
       aw_last_pick <= 1'b0;
-    end else begin
-      if (aw_load) begin
-        aw_valid_q <= 1'b1;
-        aw_last_pick <= aw_pick;
-      end else if (m_awready) begin
-        aw_valid_q <= 1'b0;
-      end
+    end else if (aw_load) begin
+      aw_last_pick <= aw_pick;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      aw_addr_q <= aw_head[aw_pick][43:4];
-      aw_len_q <= aw_head[aw_pick][3:0];
-      aw_id_q <= aw_pick;
-    end
-  end
+  // AW output: slice, address and length
+  dcr_fifo #(.WIDTH(45), .DEPTH(2), .COPIES(1)) u_aw_out (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (aw_load),
+    .push_data ({aw_pick, aw_head[aw_pick]}),
+    .pop       (m_awready && !aw_out_empty && rst_n_sync),
+    .head      (aw_out),
+    .empty     (aw_out_empty),
+    .full      (aw_out_full)
+  );
 
-  assign m_awvalid = aw_valid_q && rst_n_sync;
-  assign m_awaddr = aw_addr_q;
-  assign m_awlen = {4'd0, aw_len_q};
-  assign m_awid = aw_id_q ? ID1 : ID0;
+  assign m_awvalid = !aw_out_empty && rst_n_sync;
+  assign m_awaddr = aw_out[43:4];
+  assign m_awlen = {4'd0, aw_out[3:0]};
+  assign m_awid = aw_out[44] ? ID1 : ID0;
 
   // write data in AW order
   // A slice sends a burst's beats in consecutive cycles, the first with the
   // header, and W reaches a burst two cycles after its header at the
   // earliest. So the head slice's FIFO always holds the beat that W wants,
   // and only the order queue decides a load.
+  //
+  // With two AWs in the AW output, the second is not yet on the port. When
+  // the order queue holds only that burst, its first beat waits, so that
+  // AW is shown at least one cycle before its first W beat.
+  //
+  // w_end_q tells that the next load is the head burst's last beat. It is
+  // prepared a cycle ahead, from the head's single-beat flag when the head
+  // changes, so no length compare lies in front of order_pop.
   logic         w_load;
-  logic         w_end;
+  logic         w_room;
+  logic         w_end_q;
+  logic         w_end_after;
   logic [3:0]   w_beat_q;
-  logic         w_valid_q;
-  logic [255:0] w_data_q;
-  logic [31:0]  w_strb_q;
-  logic         w_last_q;
+  logic         w_out_empty;
+  logic         w_out_full;
+  logic [288:0] w_out;
   logic [1:0]   out_credit_q;
   logic [287:0] w_next;
 
@@ -383,16 +392,17 @@ module dcr_port #(
     assign w_next[b] = order_head_copy[b / HEAD_PART] ? beat_head[1][b] : beat_head[0][b];
   end
 
-  assign w_load = (!w_valid_q || m_wready) && !order_empty_q;
-  assign w_end = (w_beat_q == order_length);
-  assign beat_pop[0] = (!w_valid_q || m_wready) && pop_ready_q[0];
-  assign beat_pop[1] = (!w_valid_q || m_wready) && pop_ready_q[1];
-  assign order_pop = w_load && w_end;
+  assign w_room = !w_out_full && !(aw_out_full && order_single_q);
+  assign w_load = w_room && !order_empty_q;
+  assign w_end_after = (w_beat_q + 4'd1 == order_length);
+  assign beat_pop[0] = w_room && pop_ready_q[0];
+  assign beat_pop[1] = w_room && pop_ready_q[1];
+  assign order_pop = w_load && w_end_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_valid_q <= 1'b0;
       w_beat_q <= 4'd0;
+      w_end_q <= 1'b0;
       out_credit_q <= 2'b00;
     end else begin
       if (order_pop) begin
@@ -400,27 +410,31 @@ module dcr_port #(
       end else if (w_load) begin
         w_beat_q <= w_beat_q + 4'd1;
       end
-      if (w_load) begin
-        w_valid_q <= 1'b1;
-      end else if (m_wready) begin
-        w_valid_q <= 1'b0;
+      if (order_pop || order_empty_q) begin
+        w_end_q <= order_next[0][4];
+      end else if (w_load) begin
+        w_end_q <= w_end_after;
       end
       out_credit_q <= beat_pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_load) begin
-      w_last_q <= w_end;
-      w_strb_q <= w_next[287:256];
-      w_data_q <= w_next[255:0];
-    end
-  end
+  // W output: last, strobes and data
+  dcr_fifo #(.WIDTH(289), .DEPTH(2), .COPIES(COPIES)) u_w_out (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (w_load),
+    .push_data ({w_end_q, w_next}),
+    .pop       (m_wready && !w_out_empty && rst_n_sync),
+    .head      (w_out),
+    .empty     (w_out_empty),
+    .full      (w_out_full)
+  );
 
-  assign m_wvalid = w_valid_q && rst_n_sync;
-  assign m_wdata = w_data_q;
-  assign m_wstrb = w_strb_q;
-  assign m_wlast = w_last_q;
+  assign m_wvalid = !w_out_empty && rst_n_sync;
+  assign m_wdata = w_out[255:0];
+  assign m_wstrb = w_out[287:256];
+  assign m_wlast = w_out[288];
   assign out_credit = out_credit_q;
 
   // write responses, routed by ID as they are registered
@@ -464,6 +478,9 @@ module dcr_port #(
 
   // the beat that W loads is in its FIFO
   beat_in_time : assert property (@(posedge clk) disable iff (!rst_n) !(w_load && beat_empty[order_head]));
+  order_single_matches : assert property (@(posedge clk) disable iff (!rst_n) order_single_q == (order_count == 3'd1));
+  w_end_matches : assert property (@(posedge clk) disable iff (!rst_n) !order_empty_q |-> (w_end_q == (w_beat_q == order_length)));
+
   head_copies_agree : assert property (@(posedge clk) disable iff (!rst_n) !order_empty_q |-> (order_head_copy == {HEAD_COPIES{order_head}}));
 
 endmodule

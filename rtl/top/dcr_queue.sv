@@ -49,28 +49,39 @@ module dcr_queue (
   // register block's reset takes effect.
   logic       port_ready_q;
   logic       take_ready_q;
+  logic       take_open;
   logic       accept;
   logic [2:0] held_q;
   logic [2:0] held_kept;
+  logic [2:0] held_taken;
   logic       cfg_ready_after;
-  logic       room_next;
+  logic       ready_taken;
+  logic       ready_kept;
 
   assign bar_cmd_ready = port_ready_q && cfg_rst_n_core && rst_n_sync;
-  assign accept = bar_cmd_valid && take_ready_q && cfg_rst_n_core && rst_n_sync;
+  assign take_open = take_ready_q && cfg_rst_n_core && rst_n_sync;
+  assign accept = bar_cmd_valid && take_open;
 
+  // Both next states come from flops, and bar_cmd_valid only picks one.
   assign held_kept = held_q - {2'd0, pop};
+  assign held_taken = held_kept + 3'd1;
   assign cfg_ready_after = cfg_edge ? cfg_ready_next : cfg_ready;
-  assign room_next = accept ? (held_kept != 3'd3) : (held_kept != 3'd4);
+  assign ready_taken = (held_kept != 3'd3) && cfg_ready_after;
+  assign ready_kept = (held_kept != 3'd4) && cfg_ready_after;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_q <= 3'd0;
       port_ready_q <= 1'b0;
       take_ready_q <= 1'b0;
+    end else if (accept) begin
+      held_q <= held_taken;
+      port_ready_q <= ready_taken;
+      take_ready_q <= ready_taken;
     end else begin
-      held_q <= accept ? held_kept + 3'd1 : held_kept;
-      port_ready_q <= room_next && cfg_ready_after;
-      take_ready_q <= room_next && cfg_ready_after;
+      held_q <= held_kept;
+      port_ready_q <= ready_kept;
+      take_ready_q <= ready_kept;
     end
   end
 
