@@ -56,15 +56,15 @@ link stages and for detours.
 
 Global route confirms the width. The flow counts the route guides on M5 and
 M7 that cross three horizontal lines through the spine and writes
-``reports/spine_cut.txt``. In the run on the routed slice's views (see
-Status) the guides used:
+``reports/spine_cut.txt``. In the closure run (see Status) the guides
+used:
 
 ============================  =====  =====
 cut                           M5     M7
 ============================  =====  =====
-top of the south band         36.3%  32.3%
-south slices' clock pins      41.6%  36.3%
-channel between slices        39.6%  33.3%
+top of the south band         42.2%  36.0%
+south slices' clock pins      44.7%  37.6%
+channel between slices        29.9%  26.6%
 ============================  =====  =====
 
 The router also carries north-south wires on M3, which the estimate leaves
@@ -113,7 +113,7 @@ one port budget serves all four. The strips are fences, so the rest of the
 spine's logic stays out of the slices' pin escapes.
 
 Each strip is 8 um wide, 1 um from the slice's edge, and runs 5 um past the
-pin field at both ends (157 um). It holds 647 registers, about 20% of its
+pin field at both ends (157 um). It holds 648 registers, about 20% of its
 area. The first runs used strips 30 um wide, and the placer pulled the
 registers to the strips' inner edges, where the east strips met the
 crowded middle of the spine. Global route then had 111 congested spots.
@@ -178,61 +178,108 @@ below each of about 3,500 gates left the gated branches unbalanced, 534 to
 633 ps, and hold repair then added 16,358 buffers.
 
 Each slice's root gate stands 3 um from the slice's clock pin, and the
-register that makes its enable stands 3 um further on. That register stays
-on the balanced tree like the other spine registers, so its loads in the
-link see no early clock and it stays on its scan chain. The enable path to
-the gate then has the period less the insertion below the gate (about 430
-ps at SS), which is plenty for a wire of 3 um.
+register that makes its enable stands 3 um further on. That register
+(``gate_enable_q``) drives the gate alone. Its twin ``enable_q`` tells the
+link that the gate is open, and its net runs the length of the link strip.
+When the gate shared it, the buffers on that net took about 170 ps of the
+short window that a root gate's enable has (period less the insertion below the
+gate), and the enable missed by 49 ps at global route. The gate's register
+stays on the balanced tree like the other spine registers, so it stays on
+its scan chain.
+
+The procedures below are in ``flow/top/clock_balance.tcl``.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so a
+register that captures an input or launches an output should be clocked
+near that mean. Right after the tree the flow collects every register that
+a functional port reaches through logic (forward from the inputs, backward
+from the outputs) and compares its late arrival at SS with the mean of all
+registers. A leaf net whose port registers are more than 10 ps early gets a
+BUFx2 in front of those registers, one round at a time with a new
+measurement. Late registers are left as they are. The result goes to
+``reports/port_registers.txt``. In the closure run:
+
+============================  =================================
+item                          value
+============================  =================================
+port registers                2,758
+delay buffers                 10, in 3 rounds
+offset after the tree         -10.0 to +55.3 ps
+offset after routing          p5 -7.6, p50 -0.6, p95 +7.9 ps
+============================  =================================
+
+After routing, the registers more than 30 ps from the mean are 23 bits of
+``u_port1.r_data_q`` (+48 ps) and 17 of ``u_port1.u_w_out.words``
+(+45 ps), which sit on late branches behind their clock gates, and the
+register block's, which are on ``cfg_clk`` and read about +52 ps against
+``clk``'s mean because of the ``cfg_clk`` root gate. An attempt to lift
+late registers one level up the tree met them all within 30 ps in one
+run, but that run ended 7.6 ps worse in setup and 3.8 ps worse in spread
+(its pins were also matched differently), and it was taken out again.
+
+Note that the SDC's reference pin is timed late for the launch and the
+capture register early, so a port path loses about 10% of the clock
+latency to the derates (about 55 ps at SS) even when its register sits
+exactly at the mean, and its hold check at FF loses the same share. Most
+of the remaining hold buffers on port inputs pay for that.
+
+Slice pins
+~~~~~~~~~~
 
 The clock pin is at the south edge, so the tree reaches the north root
-gates about 40 ps after the south ones. The flow then puts delay buffers
-(BUFx2) between each south gate and its slice pin, one at a time with a
-new measurement after each, until the four pins agree within half a
-buffer. The link registers behind the gate keep the latency that the tree
-gave them.
+gates 20 to 30 ps after the south ones at global route. Delay buffers
+(BUFx2) between a root gate and its slice pin make up the difference. They are placed after
+the first global route, on the global route's parasitics, because matched
+on the placement estimate the south pins came out 25 ps late once routed.
+Each pin aims at the latest top register less the slice's largest
+insertion (355.4 ps), and never below the latest pin. A pin takes or
+loses one buffer a round while it is off its aim by more than half a
+buffer. The aim may fall between rounds but never rises above the first
+one, so a pin that overshoots does not drag the others after it. The link
+registers behind the gate keep the latency that the tree gave them.
+
+After detailed routing, on the extracted wires, each delay buffer can still
+change its threshold voltage (SL, L or R), which keeps its footprint and
+wires. The flow changes one buffer at a time, the latest pin's to a faster
+one or else the earliest pin's to a slower one, for as long as the spread
+between the pins falls. In the closure run that took three of the four
+south buffers to SL and the pins from 12.4 to 5.1 ps apart.
+
+Balance over both levels
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice's registers see its pin's arrival plus its own insertion delay,
-which its slow view gives as 246 to 355 ps (``min_clock_tree_path`` and
-``max_clock_tree_path``, gates included). The flow writes
-``reports/clock_balance.txt``. In the run of the Status section, at the
-slow corner with estimated wires after the tree:
+which its slow view gives as 246.3 to 355.4 ps (``min_clock_tree_path`` and
+``max_clock_tree_path``, gates included). The spread over both levels is
+therefore at least 109 ps, and the pins must agree within the remaining
+11 ps. The flow writes ``reports/clock_balance.txt`` after the tree,
+``clock_balance_global_route.txt`` after global route and
+``clock_balance_routed.txt`` after detailed route. In the closure run, at
+SS:
 
-================================  ======================
-point                             latency (ps)
-================================  ======================
-root gate clock pins              224.1 to 268.7
-slice clk pins                    331.6 to 338.2
-slice registers                   577.9 to 693.6
-spine registers                   638.4 to 669.6 (mean 648.9)
-link registers, south slices      638.8 to 659.2
-link registers, north slices      659.4 to 694.3
-spread over both levels           116.3
-================================  ======================
+================================  =================  ===================
+point                             global route (ps)  routed (ps)
+================================  =================  ===================
+root gate clock pins              201.6 to 231.0     184.5 to 200.1
+slice clk pins                    312.8 to 321.1     283.5 to 288.6
+slice registers                   559.1 to 676.6     529.8 to 644.0
+spine registers                   593.1 to 670.4     559.2 to 633.3
+                                  (mean 611.4)       (mean 576.2)
+link registers                    615.9 to 680.3     568.2 to 619.0
+spread over both levels           121.1              114.2
+================================  =================  ===================
 
-The spread is within the 120 ps limit only just, and it counts the slice's
-earliest clock gate as a register. The north links sit 20 to 25 ps after
-the spine, because their root gates are late.
-
-After routing, with extracted wires, every latency is lower and the pins no
-longer agree, because the delay buffers were sized on the estimate:
-
-================================  ======================
-point (routed, SS)                latency (ps)
-================================  ======================
-north slice clk pins              269.8 to 271.9
-south slice clk pins              295.4 to 295.8
-slice registers                   516.1 to 651.2
-spine and link registers          560.2 to 615.0 (p5 568.6, p95 605.6)
-spread over both levels           135.1
-================================  ======================
-
-That is over the 120 ps limit. The south pins are 25 ps late, so the
-matching has to move to global route, or be redone on the routed clock
-nets.
+The routed spread is within the 120 ps limit. At global route it was 1 ps
+over. Once routed, the pins were 12.4 ps apart, and the trim brought them
+to 5.1 ps. The
+spine's latest register (633.3 ps) is an outlier, and its p95 is 584.6 ps.
 
 The slice constraints assume 150 ps at the slice clk pin, and the tree gives
-about 335 ps at SS. The slice constraint and this structure have to agree
-on one value.
+about 285 ps at SS after routing. The slice constraint and this structure
+have to agree on one value.
 
 Scan
 ----
@@ -246,61 +293,84 @@ Once the tree is built, the chains are stitched again along the tree's
 leaf nets (``flow/top/scan_order.tcl``). The leaves are visited in a
 serpentine over 16 bands of equal flop count and the walk is cut into eight
 chains of equal length, so that two neighbours on a chain almost always
-share a leaf. In the run below the 32,297 flops sit on 2,093 leaves, and
-the chains change leaf 2,092 times. A chain's output buffer stands at its
+share a leaf. In the closure run the 33,147 flops sit on 2,238 leaves, and
+the chains change leaf 2,236 times. A chain's output buffer stands at its
 pin on the south edge.
 
 Status
 ------
 
-The run took the synthesized spine (62,366 cells, 32,313 registers, 957
-clock gates) with the views of the routed slice (RTL of about 06:18), and
-went through detailed routing with ``make layout-top`` stage targets at 4
-threads (8 for the router). Slack is at SS for setup and at FF for hold.
+The closure run took the synthesized spine (63,753 cells, 33,163
+registers, 990 clock gates) with the views of the routed slice (RTL of
+about 06:18, ``slice_0618``), and went through detailed routing with
+``make layout-top`` stage targets at 4 threads (8 for the router), pinned
+to CPUs 8 to 15. Slack is at SS for setup and at FF for hold. The routed
+figures are from ``extract_parasitics -for_timing``.
 
-==================  ==========  ==========  =========  ============  =============
-stage               setup WNS   setup TNS   hold WNS   hold buffers  note
-                    (ps)        (ns)        (ps)
-==================  ==========  ==========  =========  ============  =============
-placement           -81.7       -0.58       (ideal)    0             72% with slices
-tree and repair     -145.7      -13.8       +4.5       6,169         before repair -69.2
-global route        -116.4      -10.3       +7.7       9,963         1 overflow
-detailed route      -95.4       -8.58       +7.6       9,963         0 violations
-==================  ==========  ==========  =========  ============  =============
+==================  =========  =========  ========  ============  =============
+stage               setup WNS  setup TNS  hold WNS  hold buffers  note
+                    (ps)       (ns)       (ps)      added
+==================  =========  =========  ========  ============  =============
+placement           -52.9      -0.39      (ideal)   0             72% with slices
+tree and repair     -13.2      -0.11      +4.5      6,175         73%
+global route        -1.1       -0.002     +2.0      2,791         6 overflow
+detailed route      +0.5       0.00       +6.3      0             0 violations
+==================  =========  =========  ========  ============  =============
 
-The routed figures are from ``extract_parasitics -for_timing``. The first
-runs extracted without that option, so their routed slack counted no wire
-at all. Global route ended with one congested spot (M2), against 111 in the
-stand-in run, and the spine's cuts are at most 42% of their tracks.
+The routed top holds 8,560 hold buffers, against 9,963 in the run before,
+and the utilization is 73% with the slices. Global route ended with 6 gcell
+edges one track over their adjusted capacity, all with free tracks, and the
+spine's cuts are at most 45% of their tracks.
 
-The worst setup paths have two causes, both outside the layout:
+The run before, on the earlier spine, ended at -95.4 ps (TNS -8.58 ns)
+with a spread of 135.1 ps over both levels. Three changes closed it:
 
-* Ports into clock gate enables. ``m0_axi_wready`` and ``m1_axi_wready``
-  arrive 320 ps after the mean clock and feed the enables of synthesis
-  gates on the write buffers (``clockgate$_14``, ``clockgate$_18`` and
-  others), whose clock pins are about 220 ps earlier than their registers.
-  Only about 150 ps is then left for the logic and the gate's setup.
-* ``bar_done_ready`` has 390 ps of outside delay and reaches the dealer's
-  error and done counters (``u_dealer.error_count_q``,
-  ``u_dealer.done_count_q``) through about six gates.
+* The spine's ready and valid inputs no longer reach clock-gate enables or
+  counters through deep logic. The dealer counts completions from a
+  registered handshake pulse, one cycle later. The command queue's next
+  states are prepared from flops, and ``bar_cmd_valid`` only picks one.
+  AR, AW and W leave each AXI4 port through a two-entry output FIFO that
+  is filled while it has room, so the FIFOs behind it, the order queue and
+  every clock gate depend on flops alone, and ``m*_axi_*ready`` only pops
+  the output FIFO. A second AW that waits in the AW output holds back its
+  burst's first W beat, so that AW still leaves before its data.
+* Each root gate has its own enable register (see Clock).
+* The slice pins are matched after global route and trimmed after routing,
+  and hold repair runs after the tree and again at global route, with the
+  global route's setup repair aiming 10 ps past zero.
 
-Both need either a register on the port or an ungated enable, in the RTL.
-The ``slice_scan_in`` paths, worst in the stand-in run, no longer appear
-among the worst paths.
+The worst setup paths after routing all start at ``bar_cmd_valid``, with
+390 ps of outside delay:
 
-The slice pins differ by 26 ps after routing and the spread over both
-levels is 135 ps, over the limit (see Clock).
+=====================================  ===========
+endpoint                               slack (ps)
+=====================================  ===========
+``u_queue.stage_valid_q``              +0.46
+``u_queue.held_q[1]``                  +6.14
+``u_queue.held_q[2]``                  +6.43
+``u_queue.take_ready_q``               +6.55
+``u_queue.held_q[0]``                  +8.36
+=====================================  ===========
 
-The gate (``make ci-top-gate``) fails on setup (-95.44 ps) and on 66
-unconstrained endpoints, which are input ports that drive nothing
-(``bar_cmd_data``, four ``s_axil`` address bits). Hold, placement,
-supplies, routing and router violations pass. The GDS merge, the drop
-analysis and flat timing across both levels have not been run.
+The input passes four gates, where it is ANDed with the queue's
+take-ready flop, both reset synchronizer outputs and the synchronous
+reset, and four hold buffers (71 ps), which the derate share of the port's
+hold check asks for. Folding the two synchronizer terms into the
+take-ready flop would save two gates. The worst hold paths are a scan hop into the link of
+``u_slice_sw`` (+6.3 ps) and ``m0_axi_awready`` into the AW output FIFO
+(+6.8 ps).
 
-Hold repair still adds 9,963 buffers, 6,055 of them after the tree and 3,778
-more at global route, where routed clock wires change the balance at FF. Most
-of them sit on the data inputs of link and port registers. Their cause has
-not been traced yet.
+``m*_axi_rvalid`` still drives the enables of the nine clock gates on each
+port's read data register, through the port buffer alone. Loading that
+register in every cycle instead made the top testbench fail, because the
+link on the slice's gated clock then sampled data that changed in every
+cycle in simulation. The AXI4-Lite inputs reach no clock gate.
+
+The gate (``make ci-top-gate``) passes: setup +0.46 ps, hold +6.28 ps, no
+unconstrained endpoints, timing loops, placement errors, unconnected
+supply pins, unrouted nets or router violations. The GDS merge, the drop
+analysis, flat timing across both levels and the sign-off's clock and
+port skew checks have not been run on this layout.
 
 .. image:: pictures/top_placed.png
    :width: 45%
@@ -308,7 +378,7 @@ not been traced yet.
 .. image:: pictures/top_routed.png
    :width: 45%
 
-The pictures come from that run: ``top_floorplan.png`` from its grid stage,
-``top_placed.png`` after placement, ``top_global_route.png`` after global
-route and ``top_routed.png`` after detailed route, drawn by ``make
-top-pictures``.
+The pictures come from the closure run: ``top_floorplan.png`` from its
+grid stage, ``top_placed.png`` after placement, ``top_global_route.png``
+after global route and ``top_routed.png`` after detailed route, drawn by
+``make top-pictures``.

@@ -42,9 +42,9 @@ endef
 $(eval $(call top_stage,floorplan,1_floorplan,$(TOP_NETLIST),flow/common/scan_swap.tcl,$(THREADS)))
 $(eval $(call top_stage,pdn,2_pdn,$(TOP_LAYOUT)/1_floorplan.odb,,$(THREADS)))
 $(eval $(call top_stage,place,3_place,$(TOP_LAYOUT)/2_pdn.odb,flow/common/scan_stitch.tcl,$(THREADS)))
-$(eval $(call top_stage,cts,4_cts,$(TOP_LAYOUT)/3_place.odb,flow/common/scan_stitch.tcl flow/top/scan_order.tcl,$(THREADS)))
-$(eval $(call top_stage,global_route,5_global_route,$(TOP_LAYOUT)/4_cts.odb,,$(THREADS)))
-$(eval $(call top_stage,detail_route,6_detail_route,$(TOP_LAYOUT)/5_global_route.odb,,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,cts,4_cts,$(TOP_LAYOUT)/3_place.odb,flow/common/scan_stitch.tcl flow/top/scan_order.tcl flow/top/clock_balance.tcl,$(THREADS)))
+$(eval $(call top_stage,global_route,5_global_route,$(TOP_LAYOUT)/4_cts.odb,flow/top/clock_balance.tcl,$(THREADS)))
+$(eval $(call top_stage,detail_route,6_detail_route,$(TOP_LAYOUT)/5_global_route.odb,flow/top/clock_balance.tcl,$(TOP_ROUTE_THREADS)))
 
 # Each stage also writes its DEF.
 $(TOP_LAYOUT)/%.def: $(TOP_LAYOUT)/%.odb ;

@@ -15,11 +15,17 @@ check_placement
 # Without -for_timing the extraction reaches timing only through a SPEF,
 # and every wire would take no time.
 extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+
+# Slice pins trimmed on the extracted clock wires
+source [file dirname [info script]]/clock_balance.tcl
+trim_slice_pins
+
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
 report_clock_latency
+report_clock_balance $results/reports/clock_balance_routed.txt
 report_checks -path_delay max -corner slow -group_path_count 5 > $results/reports/route_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $results/reports/route_hold_paths.txt
 save_stage 6_detail_route

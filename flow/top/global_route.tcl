@@ -11,7 +11,24 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $results/reports/congestion_first.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+
+# Slice pins at one latency
+# The tree reaches the north root gates later than the south ones, since
+# the clock pin is at the south edge. Delay buffers between a root gate
+# and its slice pin bring the pins to one aim, measured on the globally
+# routed clock wires, and the second global route takes in the new nets.
+source [file dirname [info script]]/clock_balance.tcl
+match_slice_pins {estimate_parasitics -global_routing}
+foreach slice [slice_instances] {
+  set net [[$slice findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getInst] setPlacementStatus FIRM }
+  }
+}
+
+# The setup repair aims 10 ps past zero, because the second global route
+# and the extraction move the slack by a few ps either way.
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 
@@ -72,6 +89,8 @@ foreach {name y} $cuts {
   }
 }
 close $report
+
+report_clock_balance $results/reports/clock_balance_global_route.txt
 
 report_design_area
 report_worst_slack -max
