@@ -104,7 +104,8 @@ reset), because every read has room reserved and every write response has its
 place in a slice's count. A response whose ID belongs to neither slice of the
 port is dropped. A write burst's W beats follow each other without a gap when
 the crossbar accepts them. AW leaves at least one cycle before the burst's
-first W beat, and up to four AWs may run ahead of their data.
+first W beat (AWVALID rises at least one cycle before that burst's first
+WVALID), and up to four AWs may run ahead of their data.
 
 AXI4-Lite subordinate port (``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +154,9 @@ register                    offset  kind  content
                                           bit 8 jobs are sent and not all
                                           done
 ``DONE_COUNT``              0x008   RO    barriers whose completion has been
-                                          taken since ``rst_n``
+                                          taken since ``rst_n``, counted
+                                          within two ``clk`` cycles of the
+                                          handshake
 ``ERROR_COUNT``             0x00C   RO    of which with an error
 ``DESC_TILE_LO`` (d)        0x100   RW    tile base bits 31:8 in bits 31:8
 ``DESC_TILE_HI`` (d)        0x104   RW    tile base bits 39:32 in bits 7:0
