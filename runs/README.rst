@@ -79,3 +79,13 @@ every layout figure before routing rests on estimated parasitics.
      - 0
      - 0
      - 155.7 x 204.1 um
+   * - R07
+     - top
+     - 141c516
+     - detailed route, slice views of R03
+     - +0.46
+     - 0
+     - +6.28
+     - 6 edges over by one track at global route
+     - 0
+     - die 441.8 x 462.8 um
