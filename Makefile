@@ -182,7 +182,7 @@ $(TOP_FINAL): $(TOP_LAYOUT)/final.hash
 handoff: layout-slice layout-top $(TOP_FINAL)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_LAYOUT)/dcr_top.gds $(TOP_LAYOUT)/dcr_top.v $(TOP_LAYOUT)/dcr_top_pg.v $(TOP_LAYOUT)/dcr_top.spef $(TOP_LAYOUT)/dcr_top.sdc $(HANDOFF)/
-	cp $(SLICE_LAYOUT)/dcr_slice.gds $(SLICE_LAYOUT)/dcr_slice.lef $(SLICE_LAYOUT)/dcr_slice_slow.lib $(SLICE_LAYOUT)/dcr_slice_fast.lib \
+	cp $(SLICE_LAYOUT)/dcr_slice.gds $(SLICE_LAYOUT)/dcr_slice.lef $(SLICE_LAYOUT)/dcr_slice_slow.lib $(SLICE_LAYOUT)/dcr_slice_typical.lib $(SLICE_LAYOUT)/dcr_slice_fast.lib \
 		$(SLICE_LAYOUT)/dcr_slice.v $(SLICE_LAYOUT)/dcr_slice.spef $(SLICE_LAYOUT)/dcr_slice.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
 

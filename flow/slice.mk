@@ -79,7 +79,7 @@ $(SLICE_GDS): $(SLICE_LAYOUT)/gds.hash
 
 # Views for the top
 # LEF, and one timing view a corner, each corner in a session of its own.
-SLICE_VIEWS := $(SLICE_LAYOUT)/dcr_slice_slow.lib $(SLICE_LAYOUT)/dcr_slice_fast.lib $(SLICE_LAYOUT)/dcr_slice.lef
+SLICE_VIEWS := $(SLICE_LAYOUT)/dcr_slice_slow.lib $(SLICE_LAYOUT)/dcr_slice_typical.lib $(SLICE_LAYOUT)/dcr_slice_fast.lib $(SLICE_LAYOUT)/dcr_slice.lef
 
 $(SLICE_LAYOUT)/abstract_%.hash: $(SLICE_LAYOUT)/9_final.odb FORCE
 	@$(call stamp,$(SLICE_FLOW_FILES) flow/slice/abstract.tcl $(SLICE_SDC) $<,abstract $*)
@@ -89,7 +89,7 @@ $(SLICE_LAYOUT)/dcr_slice_%.lib: $(SLICE_LAYOUT)/abstract_%.hash
 
 $(SLICE_LAYOUT)/dcr_slice.lef: $(SLICE_LAYOUT)/dcr_slice_slow.lib
 
-.SECONDARY: $(SLICE_LAYOUT)/abstract_slow.hash $(SLICE_LAYOUT)/abstract_fast.hash
+.SECONDARY: $(SLICE_LAYOUT)/abstract_slow.hash $(SLICE_LAYOUT)/abstract_typical.hash $(SLICE_LAYOUT)/abstract_fast.hash
 
 # Floorplan check of the routed slice
 .PHONY: slice-check

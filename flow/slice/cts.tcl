@@ -36,8 +36,11 @@ set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} {
   set cts_args $::env(CTS_ARGS)
 }
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, and
+# the registers at ports to 5% of the period (35 ps) around their mean
+# arrival. The aims below are taken at the slow corner, so both keep a margin.
 clock_tree_synthesis -buf_list $platform_clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable {*}$cts_args
+  -sink_clustering_enable -max_sink_slew 50 -max_skew 30 {*}$cts_args
 
 proc nearest {pin insts} {
   lassign [$pin getAvgXY] found x y

@@ -4,6 +4,9 @@ source [file dirname [info script]]/load.tcl
 
 load_stage 4_stitch.odb 0
 
+# Every port meets a buffer of its own before any logic, as sign-off asks.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
