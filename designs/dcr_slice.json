@@ -45,7 +45,8 @@
       "+test=credits +seed=1",
       "+test=errors +seed=1",
       "+test=reserved",
-      "+test=reset +seed=1"
+      "+test=reset +seed=1",
+      "+test=queues +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

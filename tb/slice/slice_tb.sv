@@ -1233,6 +1233,32 @@ module slice_tb;
     withhold_window = 1'b0;
   endtask
 
+  // Slow write responses on whole groups of one-sector tiles. Every queue
+  // from the walk to the response count fills, so the walk ends a group
+  // while the previous group still waits for responses.
+  task automatic test_queues();
+    job_t next;
+    surface_t surface;
+
+    slice_index = 0;
+    surface = make_surface(90);
+    next = make_job(surface, 0, 36 * 4 * 64);
+    for (int unsigned g = next.first_group; g <= next.last_group; g += 4)
+      for (int unsigned t = 64 * g; t < 64 * g + 64; t++)
+        if (random_below(32) == 0)
+          set_random_tile(surface, t, 0);
+        else
+          set_code(surface, t, 4'd0);
+    round_trip = 30;
+    credit_delay = 2;
+    response_delay = 600;
+    response_jitter = 0;
+    run_job(next);
+    if (last_done_error)
+      fail("job of valid tiles finished with an error");
+    response_delay = 8;
+  endtask
+
   // Read errors on metadata and tiles, write errors on tiles and metadata
   task automatic test_errors();
     job_t next;
@@ -1384,6 +1410,7 @@ module slice_tb;
       "empty": test_empty();
       "window": test_window();
       "credits": test_credits();
+      "queues": test_queues();
       "errors": test_errors();
       "reserved": test_reserved();
       "reset": test_reset();

@@ -378,6 +378,10 @@ module dcr_tb_axi_memory
           if (index >= 0 && responses[index].due <= cycle)
             candidates.push_back(index);
         end
+        // With a pause period, responses are held for the first three
+        // quarters of each period and then leave back to back.
+        if (settings.b_pause_period != 0 && cycle % settings.b_pause_period < settings.b_pause_period * 3 / 4)
+          candidates.delete();
         if (candidates.size() > 0 && chance(settings.b_valid_percent, stream)) begin
           int pick;
           pick = candidates[random_below(candidates.size(), stream)];

@@ -905,6 +905,37 @@ module top_tb;
     end_test();
   endtask
 
+  // Every fourth tile raw and the rest clear. The converter takes a tile
+  // every 8 cycles whatever its kind, and neither port is full, so all four
+  // slices keep that rate.
+  localparam int unsigned MIX_TILES = 2048;
+  localparam int unsigned MIX_EDGE = 256;
+
+  task automatic test_raw_mix();
+    surface_t surface;
+    real rate;
+
+    surface = make_surface(13);
+    stimulus::fill_surface(surface.tile_base, surface.depth_base, 0, MIX_TILES, MIX_RAW);
+    for (longint unsigned t = 0; t < MIX_TILES; t++)
+      if (t % 4 != 3)
+        stimulus::preset_code(surface.depth_base, t, 4'd0);
+    program_descriptor(2, surface);
+    tile_write_cycles.delete();
+    push_command(2, 0, MIX_TILES);
+    wait_all_done();
+    if (tile_write_cycles.size() != MIX_TILES) begin
+      fail($sformatf("raw mix wrote %0d tiles, expected %0d", tile_write_cycles.size(), MIX_TILES));
+      return;
+    end
+    tile_write_cycles.sort();
+    rate = 64.0 * real'(MIX_TILES - 2 * MIX_EDGE) /
+           real'(tile_write_cycles[MIX_TILES - MIX_EDGE - 1] - tile_write_cycles[MIX_EDGE - 1]);
+    $display("raw mix: %0.3f pixels a cycle", rate);
+    if (rate < 31.5)
+      fail($sformatf("raw mix converted %0.3f pixels a cycle, below 31.5", rate));
+  endtask
+
   // Short ranges straight after a long barrier
 
   task automatic test_ranges();
@@ -922,6 +953,7 @@ module top_tb;
     power_on_reset();
     program_descriptor(0, long_surface);
     program_descriptor(1, short_surface);
+    test_raw_mix();
 
     for (int i = 0; i < 5; i++) begin
       push_command(0, 64 * i, 1024);
@@ -1030,10 +1062,26 @@ module top_tb;
     push_command(0, 2816, 512);
     wait_all_done();
 
+    // Tile read errors on every third tile of one group a slice, with write
+    // responses held and then sent back to back. Each barrier keeps one
+    // slice busy, so the responses of its tiles queue behind dropped tiles.
+    write_error.delete();
+    for (longint unsigned t = 3328; t < 3584; t++) begin
+      logic [3:0] code;
+      code = image_beat(beat_address_t'((surface.depth_base + 40'(t / 64) * 32) >> 5))[4 * (t % 64) +: 4];
+      if (t % 3 == 1 && code != 4'd0 && code < 4'd6)
+        read_error[tile_address(surface, t) >> 5] = 1;
+    end
+    settings.b_pause_period = 400;
+    for (int s = 0; s < 4; s++)
+      push_command(0, 3328 + 64 * s, 64);
+    wait_all_done();
+    settings.b_pause_period = 0;
+
     // a clean barrier carries no stale error
     read_error.delete();
     write_error.delete();
-    push_command(0, 3328, 700);
+    push_command(0, 3584, 512);
     wait_all_done();
     check_counts();
     end_test();
@@ -1114,6 +1162,7 @@ module top_tb;
     logic [31:0] data;
     longint taken;
     longint started;
+    int unsigned epoch;
 
     settings.read_latency = 30;
     settings.write_latency = 10;
@@ -1123,12 +1172,32 @@ module top_tb;
     stimulus::fill_surface(second.tile_base, second.depth_base, 0, 512, MIX_ANY);
     power_on_reset();
 
+    // Both resets released together with a command waiting. It names a
+    // descriptor that the reset cleared, so it completes as a fault.
+    assert_rst();
+    assert_cfg_rst();
+    push_command(0, 0, 64);
+    wait_cycles(20);
+    started = barriers_accepted;
+    edge_delay();
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    rst_released_cycle = cycle;
+    cfg_released_cycle = cycle;
+    while (barriers_accepted == started)
+      @(negedge clk);
+    $display("command taken %0d cycles after both resets were released", last_accept_cycle - cfg_released_cycle);
+    if (last_accept_cycle - cfg_released_cycle < 5 || last_accept_cycle - cfg_released_cycle > 8)
+      fail($sformatf("command taken %0d cycles after both resets were released", last_accept_cycle - cfg_released_cycle));
+    wait_all_done();
+
     // in register traffic
+    epoch = cfg_reset_epoch;
     fork
       begin
-        for (int i = 0; i < 40 && cfg_reset_epoch == 0; i++) begin
+        for (int i = 0; i < 40 && cfg_reset_epoch == epoch; i++) begin
           write_register(12'h140 + 12'(4 * random_below(8)), random32());
-          if (cfg_reset_epoch == 0)
+          if (cfg_reset_epoch == epoch)
             check_known_register(12'h140 + 12'(4 * random_below(8)));
         end
       end
