@@ -1,8 +1,10 @@
-include = "signoff/dcr_top.limits.toml"
+include = ["signoff/dcr_top.limits.toml", "signoff/dcr_top.sources.toml"]
 design = "designs/dcr_top.json"
 
 [files]
 synth = "build/synth/top/dcr_top.v"
+def = "build/top/layout/6_detail_route.def"
+gds = "build/top/layout/dcr_top.gds"
 
 [[mode]]
 name = "func"
@@ -12,8 +14,12 @@ sdc = ["constraints/dcr_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dcr_top.shift.sdc"]
 
+# The hardened slice, signed off at its own level on this GDS
 [[macro]]
 name = "dcr_slice"
+lef = "build/slice/layout/dcr_slice.lef"
+gds = "build/slice/layout/dcr_slice.gds"
+lib = { slow = "build/slice/layout/dcr_slice_slow.lib", typical = "build/slice/layout/dcr_slice_typical.lib", fast = "build/slice/layout/dcr_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
