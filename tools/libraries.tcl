@@ -15,3 +15,11 @@ set level_macros {
     slice {fakeram7_64x256 fakeram7_256x32 fakeram_256x64}
     top {}
 }
+
+# A layout netlist may hold SLVT cells from timing repair, so the checker
+# of a final netlist reads that flavour too.
+set layout_libs $cell_libs
+lappend layout_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+foreach group {INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120} {
+    lappend layout_libs $platform/lib/NLDM/asap7sc7p5t_$group.lib.gz
+}

@@ -57,7 +57,7 @@ file copy $hints $inputs/hints
 
 # Job
 set libs {}
-foreach lib $cell_libs {
+foreach lib $layout_libs {
     lappend libs '$lib'
 }
 foreach macro [dict get $level_macros $level] {
