@@ -171,8 +171,8 @@ check-cases:
 HANDOFF := $(BUILD)/handoff
 TOP_FINAL := $(TOP_LAYOUT)/dcr_top.v
 
-$(TOP_LAYOUT)/final.hash: $(TOP_LAYOUT)/6_detail_route.odb FORCE
-	@$(call stamp,$(TOP_LAYOUT)/6_detail_route.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC),final)
+$(TOP_LAYOUT)/final.hash: $(TOP_LAYOUT)/7_eco.odb FORCE
+	@$(call stamp,$(TOP_LAYOUT)/7_eco.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC),final)
 
 $(TOP_FINAL): $(TOP_LAYOUT)/final.hash
 	$(top_env) TOP_THREADS=$(THREADS) PNR_THREADS=$(THREADS) tools/pnr_script.sh flow/top/final.tcl > $(TOP_LAYOUT)/final.log 2>&1 \
@@ -235,7 +235,7 @@ ci-slice-gate: $(SLICE_LAYOUT)/9_final.odb
 	$(slice_env) tools/pnr_script.sh flow/slice/check.tcl > $(SLICE_LAYOUT)/check.log 2>&1 || { tail -n 20 $(SLICE_LAYOUT)/check.log; exit 1; }
 	python3 scripts/flow_gate.py dcr_slice $(SLICE_LAYOUT)/check.log
 
-ci-top-gate: $(TOP_LAYOUT)/6_detail_route.odb
+ci-top-gate: $(TOP_LAYOUT)/7_eco.odb
 	$(top_env) tools/pnr_script.sh flow/top/check.tcl > $(TOP_LAYOUT)/check.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/check.log; exit 1; }
 	python3 scripts/flow_gate.py dcr_top $(TOP_LAYOUT)/check.log
 

@@ -45,6 +45,7 @@ $(eval $(call top_stage,place,3_place,$(TOP_LAYOUT)/2_pdn.odb,flow/common/scan_s
 $(eval $(call top_stage,cts,4_cts,$(TOP_LAYOUT)/3_place.odb,flow/common/scan_stitch.tcl flow/top/scan_order.tcl flow/top/clock_balance.tcl,$(THREADS)))
 $(eval $(call top_stage,global_route,5_global_route,$(TOP_LAYOUT)/4_cts.odb,flow/top/clock_balance.tcl,$(THREADS)))
 $(eval $(call top_stage,detail_route,6_detail_route,$(TOP_LAYOUT)/5_global_route.odb,flow/top/clock_balance.tcl,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,eco,7_eco,$(TOP_LAYOUT)/6_detail_route.odb,,$(TOP_ROUTE_THREADS)))
 
 # Each stage also writes its DEF.
 $(TOP_LAYOUT)/%.def: $(TOP_LAYOUT)/%.odb ;
@@ -63,19 +64,21 @@ $(TOP_LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_LAYOUT))
 
-$(TOP_LAYOUT)/gds.hash: $(TOP_LAYOUT)/6_detail_route.def $(TOP_LAYOUT)/klayout.lyt FORCE
-	@$(call stamp,$(TOP_LAYOUT)/6_detail_route.def $(TOP_LAYOUT)/klayout.lyt $(TOP_CELL_GDS) $(SLICE_GDS),gds)
+$(TOP_LAYOUT)/gds.hash: $(TOP_LAYOUT)/7_eco.def $(TOP_LAYOUT)/klayout.lyt FORCE
+	@$(call stamp,$(TOP_LAYOUT)/7_eco.def $(TOP_LAYOUT)/klayout.lyt $(TOP_CELL_GDS) $(SLICE_GDS),gds)
 
+# The SRAMs have no layout in the kit, so their cells stay empty in the
+# slices' GDS and here.
 $(TOP_GDS): $(TOP_LAYOUT)/gds.hash
-	klayout -zz -rd design_name=dcr_top \
-		-rd in_def=$(TOP_LAYOUT)/6_detail_route.def -rd in_files="$(TOP_CELL_GDS) $(SLICE_GDS)" \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dcr_top \
+		-rd in_def=$(TOP_LAYOUT)/7_eco.def -rd in_files="$(TOP_CELL_GDS) $(SLICE_GDS)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_LAYOUT)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_LAYOUT)/gds.log 2>&1 \
 		|| { tail -n 30 $(TOP_LAYOUT)/gds.log; exit 1; }
 
 # Pictures for the documents, from the DEF of each stage; the grid picture
 # shows the supplies.
-TOP_PICTURES := floorplan:2_pdn:1 placed:3_place:0 global_route:5_global_route:0 routed:6_detail_route:0
+TOP_PICTURES := floorplan:2_pdn:1 placed:3_place:0 global_route:5_global_route:0 routed:7_eco:0
 .PHONY: top-pictures
 top-pictures:
 	for entry in $(TOP_PICTURES); do \
@@ -86,6 +89,6 @@ top-pictures:
 	done
 
 .PHONY: top-layout top-route top-gds
-top-route: $(TOP_LAYOUT)/6_detail_route.odb
+top-route: $(TOP_LAYOUT)/7_eco.odb
 top-gds: $(TOP_GDS)
 top-layout: top-gds

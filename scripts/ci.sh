@@ -31,7 +31,8 @@ step slice-layout make layout-slice
 step slice-gate make ci-slice-gate
 step slice-early make ci-slice-early
 step slice-floorplan make ci-slice-floorplan
-step slice-equiv make equiv-slice-final
+step slice-equiv make equiv-slice
+step top-equiv make equiv-top
 step top-layout make layout-top
 step top-gate make ci-top-gate
 step top-early make ci-top-early

@@ -3,7 +3,7 @@ design = "designs/dcr_top.json"
 
 [files]
 synth = "build/synth/top/dcr_top.v"
-def = "build/top/layout/6_detail_route.def"
+def = "build/top/layout/7_eco.def"
 gds = "build/top/layout/dcr_top.gds"
 
 [[mode]]

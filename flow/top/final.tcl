@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-load_stage 6_detail_route
+load_stage 7_eco
 
 # The functional netlist leaves out fill, decap and taps.
 write_verilog -remove_cells [concat $::platform_fillers $::platform_tap] $results/dcr_top.v
