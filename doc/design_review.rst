@@ -234,8 +234,8 @@ Second review
      - medium
      - The sizing pass runs as the decoder writes rows to staging, so the
        second pass packs at known offsets and every coded size completes
-       together. The review of this change found no new case: staging is
-       still read once a tile, and the rows are no longer held in flops.
+       together. Staging is still read once a tile, and the rows are no
+       longer held in flops.
      - slice ``test=workload``: latency of an isolated tile of each coded
        size from 1 to 8 sectors and raw.
      - passes: slice ``test=workload``, 21 to 28 cycles for 1 to 8 sectors

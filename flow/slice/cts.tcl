@@ -57,14 +57,43 @@ proc nearest {pin insts} {
   return $best
 }
 
+# An SRAM clock pin loads 25 fF, as much as some forty flops. Hung on a
+# leaf net as it is, it slows that net's edge past the slew limit for every
+# flop on it. Each SRAM therefore gets a buffer of its own, a twin of the
+# leaf net's driver fed from the same net, so that it is clocked with the
+# flops of that leaf and loads no flop's net.
+proc sram_clock_buffer {pin leaf index} {
+  set block [ord::get_db_block]
+  set driver [$leaf getFirstOutput]
+  set master [odb::dbDatabase_findMaster [ord::get_db] BUFx4_ASAP7_75t_L]
+  set source $leaf
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set master [[$driver getInst] getMaster]
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set index 0
 foreach entry $sram_clocks {
   lassign $entry pin net peers
   if {[llength $peers]} {
-    set net [[[nearest $pin $peers] findITerm CLK] getNet]
+    set leaf [[[nearest $pin $peers] findITerm CLK] getNet]
+    set net [sram_clock_buffer $pin $leaf $index]
+    incr index
   }
   $pin connect $net
   puts "cts: [[$pin getInst] getName]/clk on [$net getName]"
 }
+global_connect
 
 # Repair against the tree
 read_constraints 1
