@@ -22,6 +22,7 @@ TOP_RTL := $(COMMON_RTL) rtl/slice/dcr_slice.sv $(sort $(wildcard rtl/top/*.sv))
 SLICE_SDC := constraints/dcr_slice.func.sdc
 SLICE_SHIFT_SDC := constraints/dcr_slice.shift.sdc
 TOP_SDC := constraints/dcr_top.func.sdc
+TOP_SYNTH_SDC := constraints/dcr_top.synth.sdc
 TOP_SHIFT_SDC := constraints/dcr_top.shift.sdc
 
 SYNTH_SCRIPTS := tools/synth.tcl tools/libraries.tcl tools/tools.mk
@@ -53,13 +54,13 @@ $(BUILD)/slice/synth.hash: FORCE
 	@$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPTS),slice $(SLICE_RTL) $(THREADS))
 
 $(BUILD)/top/synth.hash: FORCE
-	@$(call stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPTS) $(wildcard $(SLICE_LIB)),top $(TOP_RTL) $(SLICE_LIB) $(THREADS))
+	@$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPTS) $(wildcard $(SLICE_LIB)),top $(TOP_RTL) $(SLICE_LIB) $(THREADS))
 
 $(SLICE_NETLIST): $(BUILD)/slice/synth.hash
 	$(call synthesize,slice,$(@D),$(SLICE_SDC),$(SLICE_RTL))
 
 $(TOP_NETLIST): $(BUILD)/top/synth.hash
-	$(call synthesize,top,$(@D),$(TOP_SDC),$(TOP_RTL))
+	$(call synthesize,top,$(@D),$(TOP_SYNTH_SDC),$(TOP_RTL))
 
 # Equivalence of the synthesized netlists with the RTL
 .PHONY: equiv-slice equiv-top

@@ -43,6 +43,11 @@ foreach manager {m0 m1} {
 set_load $port_load [all_outputs]
 
 # Port budgets, counted from the mean clock arrival at the registers
+# Synthesis reads this file through dcr_top.synth.sdc, which sets
+# port_margin. Everywhere else it is zero.
+if {![info exists port_margin]} {
+    set port_margin 0
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set outside_cfg [at_mean_arrival cfg_clk]
@@ -52,22 +57,22 @@ foreach manager {m0 m1} {
     set inputs [get_ports "${manager}_axi_awready ${manager}_axi_wready ${manager}_axi_bid* ${manager}_axi_bresp* ${manager}_axi_bvalid ${manager}_axi_arready ${manager}_axi_rid* ${manager}_axi_rdata* ${manager}_axi_rresp* ${manager}_axi_rlast ${manager}_axi_rvalid"]
     set outputs [get_ports "${manager}_axi_aw* ${manager}_axi_w* ${manager}_axi_bready ${manager}_axi_ar* ${manager}_axi_rready"]
     set outputs [delete_from_list $outputs [get_ports "${manager}_axi_awready ${manager}_axi_wready ${manager}_axi_arready"]]
-    set_input_delay {*}$outside -max 320 $inputs
+    set_input_delay {*}$outside -max [expr {320 + $port_margin}] $inputs
     set_input_delay {*}$outside -min 0 $inputs
-    set_output_delay {*}$outside -max 320 $outputs
+    set_output_delay {*}$outside -max [expr {320 + $port_margin}] $outputs
     set_output_delay {*}$outside -min 0 $outputs
 }
 
 # Barrier command and completion, from the command processor across the die
 set barrier_inputs [get_ports {bar_cmd_valid bar_cmd_data* bar_done_ready}]
 set barrier_outputs [get_ports {bar_cmd_ready bar_done_valid bar_done_tag* bar_done_error}]
-set_input_delay {*}$outside -max 390 $barrier_inputs
+set_input_delay {*}$outside -max [expr {390 + $port_margin}] $barrier_inputs
 set_input_delay {*}$outside -min 0 $barrier_inputs
-set_output_delay {*}$outside -max 390 $barrier_outputs
+set_output_delay {*}$outside -max [expr {390 + $port_margin}] $barrier_outputs
 set_output_delay {*}$outside -min 0 $barrier_outputs
 
 # Register clock phase
-set_output_delay {*}$outside -max 320 [get_ports cfg_clk_phase]
+set_output_delay {*}$outside -max [expr {320 + $port_margin}] [get_ports cfg_clk_phase]
 set_output_delay {*}$outside -min 0 [get_ports cfg_clk_phase]
 
 # AXI4-Lite register port on cfg_clk

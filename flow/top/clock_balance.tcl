@@ -79,7 +79,9 @@ proc pad_pin {iterm} {
   set index 0
   while {[$block findInst ${name}_$index] ne "NULL"} { incr index }
   set buffer [odb::dbInst_create $block $::pad_master ${name}_$index]
-  set net [odb::dbNet_create $block ${name}_$index]
+  # A net named like its driving cell came out of sign-off's extraction
+  # without parasitics, so nets carry a name of their own.
+  set net [odb::dbNet_create $block ${name}_net_$index]
   $net setSigType CLOCK
   set input [$iterm getNet]
   $iterm disconnect
@@ -238,7 +240,7 @@ proc balance_port_registers {registers report_file} {
       set name "port_clock_delay_$inserted"
       incr inserted
       set buffer [odb::dbInst_create $block $::pad_master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output

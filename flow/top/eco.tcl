@@ -21,6 +21,60 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -sequence size,vt_swap -setup_margin 5 -skip_cell_moves
+
+# Hold buffers on failing setup paths
+# Hold repair at the tree stage works on estimated wires and keeps a margin
+# of 10 ps, so on the extracted routes some input paths hold more delay than
+# hold needs, and miss setup by it. A hold buffer on a failing setup path
+# comes out where the hold slack at its output, less its own delay at the
+# fast corner, still keeps this margin; the buffer that costs most at the
+# slow corner for each ps of hold goes first.
+set hold_keep 5.0
+proc hold_buffers_on_failing_paths {} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} { continue }
+      set name [get_full_name $inst]
+      if {[regexp {^hold[0-9]+$} $name]} {
+        dict set found $name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc buffer_delay {name kind} {
+  set y [get_pins $name/Y]
+  set a [get_pins $name/A]
+  return [expr {[get_property $y arrival_${kind}_rise] - [get_property $a arrival_${kind}_rise]}]
+}
+
+set removed_nets {}
+for {set round 0} {$round < 20} {incr round} {
+  set candidates {}
+  foreach name [hold_buffers_on_failing_paths] {
+    set fast [buffer_delay $name min]
+    set slow [buffer_delay $name max]
+    set hold [get_property [get_pins $name/Y] slack_min]
+    if {$hold - $fast >= $hold_keep && $fast > 0} {
+      lappend candidates [list [expr {$slow / $fast}] $name $slow $fast $hold]
+    }
+  }
+  if {![llength $candidates]} { break }
+  lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] ratio name slow fast hold
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend removed_nets [[$iterm getNet] getName]
+    }
+  }
+  puts [format "eco: hold buffer %s out (%.1f ps slow, %.1f fast, hold slack %.1f)" $name $slow $fast $hold]
+  remove_buffers [list $name]
+}
+
+repair_timing -setup -sequence size,vt_swap -setup_margin 5 -skip_cell_moves
 detailed_placement
 check_placement
 
@@ -37,6 +91,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       lappend nets $net
     }
+  }
+}
+foreach name $removed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend nets $net
   }
 }
 set nets [lsort -unique $nets]
