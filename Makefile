@@ -12,6 +12,10 @@ BUILD := build
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; \
 	elif [ ! -e $(BUILD) ]; then mkdir -p $(BUILD); fi)
 
+# The layout flow's install, for the platform files and the GDS scripts
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 
 # Sources
@@ -111,11 +115,11 @@ SLICE_FINAL := $(BUILD)/slice/layout/dcr_slice.v
 SLICE_FINAL_SPEF := $(BUILD)/slice/layout/dcr_slice.spef
 TOP_PLACED_DB := $(BUILD)/top/layout/3_place.odb
 
-# Until the top is routed, flat timing reads the placed top with estimated
-# parasitics and ideal clocks, and says so.
-FLAT_TOP_NETLIST ?= $(CHECKS)/top_placed.v
-FLAT_TOP_SPEF ?= $(CHECKS)/top_placed.spef
-FLAT_IDEAL_CLOCKS ?= 1
+# Flat timing reads the routed top and slices with their parasitics and
+# propagated clocks.
+FLAT_TOP_NETLIST ?= $(TOP_LAYOUT)/dcr_top.v
+FLAT_TOP_SPEF ?= $(TOP_LAYOUT)/dcr_top.spef
+FLAT_IDEAL_CLOCKS ?= 0
 
 .PHONY: checks check-size check-four-state check-scan check-channels check-flat check-power check-cases
 checks: check-size check-four-state check-scan check-channels check-flat check-power
@@ -145,7 +149,8 @@ check-scan: $(CHECKS)/slice_stitched.v $(SLICE_FINAL) $(CHECKS)/top_placed.v
 check-channels: $(TOP_PLACED_DB)
 	TOP_DB=$< PNR_THREADS=$(THREADS) tools/pnr_script.sh scripts/check_channels.tcl
 
-check-flat: $(FLAT_TOP_NETLIST) $(SLICE_FINAL)
+check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(SLICE_FINAL)
+	mkdir -p $(CHECKS)
 	status=0; for mode in func shift; do \
 		FLAT_MODE=$$mode FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 		SLICE_NETLIST=$(SLICE_FINAL) SLICE_SPEF=$(SLICE_FINAL_SPEF) FLAT_REPORT=$(CHECKS)/flat_budgets_$$mode.txt \
@@ -174,6 +179,8 @@ TOP_FINAL := $(TOP_LAYOUT)/dcr_top.v
 
 $(TOP_LAYOUT)/final.hash: $(TOP_LAYOUT)/7_eco.odb FORCE
 	@$(call stamp,$(TOP_LAYOUT)/7_eco.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC),final)
+
+$(TOP_LAYOUT)/dcr_top.spef: $(TOP_FINAL)
 
 $(TOP_FINAL): $(TOP_LAYOUT)/final.hash
 	$(top_env) TOP_THREADS=$(THREADS) PNR_THREADS=$(THREADS) tools/pnr_script.sh flow/top/final.tcl > $(TOP_LAYOUT)/final.log 2>&1 \
