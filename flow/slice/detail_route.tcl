@@ -6,7 +6,9 @@ load_stage 7_global_route.odb 1
 
 set block [ord::get_db_block]
 
-detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+# The router starts at M2. Its short M1 jogs across a pin finger, over the
+# cell's own V0, broke the deck's V0.M1.AUX.3 rule in three places.
+detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
 # Hold on extracted wires
 # Extraction reads the hold of the input ports up to 18 ps worse than the
@@ -27,6 +29,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
 save_stage 8_detail_route

@@ -49,7 +49,7 @@ foreach net $nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
 # Where the router leaves a violation, typically at the pins of a resized
 # cell, the whole slice is routed again from the updated guides, as the hold
@@ -65,7 +65,7 @@ if {$violations > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+  detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 }
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
