@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Same clock pin latency as in functional mode
-set slice_clock_pin_latency 150
+set slice_clock_pin_latency 274
 set_clock_latency -source $slice_clock_pin_latency [get_clocks clk]
 
 # Left out of the timing views, as in functional mode

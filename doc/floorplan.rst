@@ -152,31 +152,18 @@ Clock tree
 The two-level skew limit is 120 ps. We give the slice 40 ps of it and the
 spine and top trunk the rest. The tree is built from LVT BUFx4 to BUFx12 with
 clock wires priced on M5. The SRAM clock pins are taken off the clock before
-the tree is built and then join the leaf net of the nearest register that
-shared their clock net, so the SRAMs are clocked with the flops around them
-and not by an early macro tree.
+the tree is built, so that the tree builder does not give them an early tree
+of their own. Afterwards each SRAM gets a buffer of its own, a twin of the
+driver of the nearest register's leaf net, fed from the same net. An SRAM
+clock pin loads 25 fF, as much as about forty flops, and hung on a leaf net
+it slowed that net's edge to 85 ps at the typical corner, past the 60 ps
+clock slew limit for every flop on the net.
 
-The slice's insertion delay at SS is the latency that the top must give the
-slice's clock pin, and the SDC already assumes 150 ps of source latency up to
-that pin. The tree builder reported, for the netlist above:
-
-=====================================  ================
-figure                                 value
-=====================================  ================
-sinks                                  22,591
-insertion delay (tree estimate, SS)    286 to 307 ps
-skew (tree estimate)                   20 ps
-largest slew at a register             45 ps
-=====================================  ================
-
-The routed slice's timing views, with the SDC's 5% derates and no clock
-driver, give 246 to 355 ps from the clock pin to the clock pins of its
-registers and gates at SS (145 to 214 ps at FF), for an ideal clock edge.
-The top balances its trunk against these figures.
-
-After routing and extraction the skew between registers behind different
-clock gates is larger, 54 ps on the worst setup path. That is over the
-40 ps share and is listed under Open points.
+The slice's insertion delay is what the top adds after the slice's clock
+pin. The routed slice's slow timing view gives 261 to 318 ps from the pin to
+its registers (run R10), and the top balances its trunk against it. The SDC
+sets a source latency at the pin as a nominal figure. It moves every arrival
+in the slice alike, so the slice's timing does not depend on it.
 
 Placement and scan
 ------------------
@@ -230,73 +217,77 @@ scan_enable         every SE pin follows ``scan_en`` through an even number
                     of inverters
 ==================  ========================================================
 
-Results of the first run
-------------------------
+Port budgets
+------------
 
-Run on netlist be764adea895 with the flow as in this change, slow corner
-(SS, 0.63 V, 100 C) with the functional SDC, estimated parasitics up to
-global route and extracted ones at the end:
+Every link port is budgeted from the mean clock arrival at the slice's
+registers. The first layouts gave the spine and the slice 35% of the period
+each and the wire the rest, an outside delay of 460 ps on every port. Flat
+timing of both routed levels (run R10) then gave the slack of every path
+across the boundary, and the budgets were set once from it: each side keeps
+its own path delay and half the flat slack. Where that would have cut a
+slice's budget below the first one, the first one stays. This held for
+``out_valid``, whose flat slack of 38 ps left the slice side 99 ps in
+hand, and for ``req_valid``, ``st_*`` and the scan ports, which are timed
+for shift in their own mode.
 
-======================  =======  ========  ========  ===========  ==============
-stage                   WNS ps   TNS ps    hold ps   utilization  other
-======================  =======  ========  ========  ===========  ==============
-global placement        -55.4    -3,749    -7.5                   ideal clock
-repair, placement       -30.8    -560      -8.4      58.4%        ideal clock
-clock tree, repair      -68.3    -8,954    +7.9      62.4%
-global route, repair    -43.3    -7,804    +8.7      62.9%        no overflow
-routed, extracted       -33.0    -5,179    +8.4      63.1%        0 DRC
-======================  =======  ========  ========  ===========  ==============
+The budgets are frozen from run R10. They are the outside delays of the
+functional SDC:
 
-A clean rebuild from the same netlist gave the same figures. The pictures
-above are drawn from this run by ``make slice-pictures``.
+=======================================================  ==============  ===========
+ports                                                    outside delay   inside
+=======================================================  ==============  ===========
+``in_valid``, ``in_kind``, ``in_last``, ``in_data``      415 ps          294 ps
+``in_credit``                                            350 ps          359 ps
+``req_valid``                                            460 ps          249 ps
+``req_addr``, ``req_len``                                380 ps          329 ps
+``req_credit``                                           370 ps          339 ps
+``out_valid``                                            460 ps          249 ps
+other write beat ports, ``out_first`` to ``out_data``    380 ps          329 ps
+``out_credit``                                           415 ps          294 ps
+``rsp_valid``, ``rsp_error``                             395 ps          314 ps
+``st_busy``, ``st_done``, ``st_done_seq``, ``st_error``  455 ps          254 ps
+``rst_n``                                                450 ps          259 ps
+``scan_in``, ``scan_out``                                460 ps          249 ps
+=======================================================  ==============  ===========
 
-Global routing ended with no overflow. Its tightest gcells, in front of
-staging bank 0, are at 108% of what detailed routing can fill, and 0.2% of
-the die is above 100%. After the incremental reroute one gcell edge is one
-track over the adjusted capacity, with free tracks left. The router finished
-with no violation. The floorplan check passed all 23 checks on the routed
-DEF, with chains of 1,411 and 1,412 flops.
+The flat run after the rebudget read these slacks across the boundary,
+the worst of the four instances for each port group (ps, setup at SS and
+hold at FF):
 
-Sign-off was run on this layout for its placement, macros, grid, routing,
-electrical and slack checks only. All passed but slack, which read -34.5 ps
-of setup at SS (``rst_n`` to ``clockgate$_16/ENA``, 506 of 48,595 endpoints)
-and +7.8 ps of hold. The other checks (drc, lvs, ir, antenna, power and the
-rest) were not run.
+====================  =====  =====
+ports                 setup  hold
+====================  =====  =====
+``in_data``           221.5  35.1
+``in_valid``          196.5  80.4
+``out_valid``         104.1  72.5
+``out_data``          213.7  46.1
+``req_valid``         166.4  80.4
+``rst_n``             149.1  89.1
+``scan_in``           22.7   49.4
+``scan_out``          53.9   96.7
+====================  =====  =====
 
-Open points
------------
+Results
+-------
 
-* Setup misses by 33 ps at SS after routing, and by 55 ps at global
-  placement. The worst paths start at ``rst_n`` or run through the
-  predictors (slacks in ps):
+Run R10, on the flow and constraints as frozen, slow corner (SS, 0.63 V,
+100 C) for setup and fast (FF) for hold, extracted parasitics at the end:
 
-  ==========================================  ==============================================  =====  ==========
-  from                                        to                                              slack  stage
-  ==========================================  ==============================================  =====  ==========
-  ``rst_n``                                   ``u_metadata.u_track`` FIFO flags               -55    placement
-  ``rst_n``                                   gate enables, such as ``clockgate$_16/ENA``     -68    clock tree
-  ``u_convert.u_staging.read_data[4]``        ``u_convert.u_packer.u_predictor.residual``     -33    routed
-  ``u_convert.u_decoder.row_data[96]``        ``u_convert.u_sizer.u_predictor.residual``      -29    routed
-  ==========================================  ==============================================  =====  ==========
+======================  ========  ========  ===========  ==============
+stage                   WNS ps    hold ps   utilization  other
+======================  ========  ========  ===========  ==============
+placement, repair       +9.9      -3.8                   ideal clock
+clock tree, repair      -5.1      +10.0
+global route            -14.0     +10.0                  no overflow
+routed, ECO             +4.8      +7.8      62.4%        0 violations
+======================  ========  ========  ===========  ==============
 
-  ``rst_n`` has 35% of the period inside the slice and fans out unregistered
-  to the synchronous reset of most flops and to the enables of 2,738 clock
-  gates, whose clock pins are about 100 ps earlier than the registers behind
-  them. A reset register at the slice's input would give that fan-out a whole
-  cycle. The predictor paths are about 25 levels of compare, add and select
-  (median edge detector and residual). The worst of them loses 54 ps to skew
-  between two gated clock branches and would meet timing without it.
-* Post-route skew between gated branches (54 ps) exceeds the 40 ps
-  share, while the tree builder's own estimate was 20 ps. Bounding the tree
-  builder's skew at 20 ps did not help. On the flow as it stood before the
-  scan output buffers, which missed by 59.0 ps, the bound gave a miss of
-  66.7 ps, 22 ps more insertion delay and one router violation left, so the
-  flow builds the tree unbounded.
-* The post-route hold repair added 1,070 buffers in the run above.
-* The ``scan_en`` tree that repair built has 1,219 repeaters in up to 20
-  levels. Neither mode times it, since ``scan_en`` has no input delay in the
-  functional SDC and is held at 1 in the shift SDC.
-* Sign-off's ir, drc and lvs checks have not been run on the slice, so the
-  grid's drop is an estimate only.
-* The SRAMs have no layout in the platform, so the GDS holds them as empty
-  cells of their LEF size.
+The floorplan check passed all 23 checks on the routed DEF: height to width
+1.311, chains of 1,464 flops each, no cell in a macro halo and no wire above
+M6. The post-route ECO resizes cells on the paths that miss after
+extraction and routes the touched nets again.
+
+The worst paths inside the slice run through the predictors, about 25
+levels of compare, add and select (median edge detector and residual), and
+stay within about 20 ps of the period from run to run.

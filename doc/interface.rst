@@ -3,7 +3,7 @@ Andalusite-DCR interface
 
 This is what an integrator and a testbench see at the ports of ``dcr_top`` and
 ``dcr_slice`` and in the register block. Formats of commands, tiles and
-metadata are in the specification (doc/spec.rst).
+metadata are in the specification ("Andalusite-DCR specification").
 
 Top-level ports
 ---------------

@@ -15,8 +15,10 @@ crossbar, and deals the tiles to the slices in groups of 64. Each slice
 converts its tiles on its own and tells the spine when its share is done.
 
 This document is the specification. Port and register tables are in the
-interface specification (doc/interface.rst), and the physical plan, clocking
-and budgets are derived in doc/floorplan.rst.
+interface specification ("Andalusite-DCR interface"), and the physical plan,
+clocking and budgets are derived in "Slice floorplan" and "Top-level
+floorplan". The slice's port budgets are frozen from run R10 ("Slice
+floorplan", Port budgets).
 
 Operation
 ---------

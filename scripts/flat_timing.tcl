@@ -120,13 +120,41 @@ proc worst {arguments} {
   return [list [$path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# The top's port budgets count from the mean clock arrival at its own
+# registers, as in its own sign-off. Read flat, that mean takes in the
+# slices' registers as well and moves, so paths from and to the top's ports
+# are reported here but judged at the top's own run.
+proc is_port {name} {
+  expr {[llength [get_ports -quiet $name]] == 1}
+}
+
+proc worst_internal {arguments} {
+  set paths [find_timing_paths {*}$arguments -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {![is_port $start] && ![is_port $end]} {
+      return [list [$path slack] $start $end]
+    }
+  }
+  return {}
+}
+
 foreach {check delay scene} {setup max slow hold min fast} {
   set found [worst [list -path_delay $delay -scenes $scene]]
   if {![llength $found]} {
     flunk "no $check path at the $scene corner"
     continue
   }
+  figure ${check}_wns_with_top_ports_ps [ps [lindex $found 0]]
+  figure ${check}_worst_path_with_top_ports [lindex $found 1]>[lindex $found 2]
+  set found [worst_internal [list -path_delay $delay -scenes $scene]]
+  if {![llength $found]} {
+    flunk "no $check path between registers among the 5000 worst endpoints at the $scene corner"
+    continue
+  }
   figure ${check}_wns_ps [ps [lindex $found 0]]
+  figure ${check}_worst_path [lindex $found 1]>[lindex $found 2]
   if {[lindex $found 0] < 0} {
     set ::flat_failed 1
   }
