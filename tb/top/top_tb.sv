@@ -744,11 +744,18 @@ module top_tb;
     cfg_released_cycle = cycle;
   endtask
 
-  // Both resets fall at time zero, so that asynchronous resets see an edge
+  // Both resets fall at time zero, so that asynchronous resets see an edge.
+  // The slices take their reset through registers, which start in any state
+  // in a netlist run, so the design's assertions wait until the reset has
+  // reached them.
   task automatic power_on_reset();
+    $assertoff;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    repeat (20)
+    repeat (8)
+      @(negedge clk);
+    $asserton;
+    repeat (12)
       @(negedge clk);
     edge_delay();
     rst_n = 1'b1;
