@@ -209,6 +209,16 @@ proc port_registers {} {
   return [dict values $registers]
 }
 
+# A delay buffer drives at most this many port registers. One BUFx2 on 29
+# of them gave 76 ps of slew at the typical corner, over the 60 ps limit,
+# and came out 42 ps late.
+set port_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_delay_loads 12
+
+proc compare_x {a b} {
+  expr {[lindex [center $a] 0] < [lindex [center $b] 0] ? -1 : 1}
+}
+
 proc balance_port_registers {registers report_file} {
   set block [ord::get_db_block]
   set sum 0.0
@@ -237,23 +247,27 @@ proc balance_port_registers {registers report_file} {
     if {![dict size $groups]} { break }
     dict for {net_name pins} $groups {
       set net [$block findNet $net_name]
-      set name "port_clock_delay_$inserted"
-      incr inserted
-      set buffer [odb::dbInst_create $block $::pad_master $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      set x 0.0
-      set y 0.0
-      foreach pin $pins {
-        lassign [center $pin] px py
-        set x [expr {$x + $px / [llength $pins]}]
-        set y [expr {$y + $py / [llength $pins]}]
-        $pin disconnect
-        $pin connect $output
+      set pins [lsort -command compare_x $pins]
+      for {set first 0} {$first < [llength $pins]} {incr first $::port_delay_loads} {
+        set chunk [lrange $pins $first [expr {$first + $::port_delay_loads - 1}]]
+        set name "port_clock_delay_$inserted"
+        incr inserted
+        set buffer [odb::dbInst_create $block $::port_delay_master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set x 0.0
+        set y 0.0
+        foreach pin $chunk {
+          lassign [center $pin] px py
+          set x [expr {$x + $px / [llength $chunk]}]
+          set y [expr {$y + $py / [llength $chunk]}]
+          $pin disconnect
+          $pin connect $output
+        }
+        put $buffer $x $y
       }
-      put $buffer $x $y
     }
     detailed_placement
     estimate_parasitics -placement
