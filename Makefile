@@ -121,8 +121,8 @@ FLAT_TOP_NETLIST ?= $(TOP_LAYOUT)/dcr_top.v
 FLAT_TOP_SPEF ?= $(TOP_LAYOUT)/dcr_top.spef
 FLAT_IDEAL_CLOCKS ?= 0
 
-.PHONY: checks check-size check-four-state check-scan check-channels check-flat check-power check-cases
-checks: check-size check-four-state check-scan check-channels check-flat check-power
+.PHONY: checks check-size check-four-state check-scan check-channels check-flat check-power check-ir check-cases
+checks: check-size check-four-state check-scan check-channels check-flat check-power check-ir
 
 check-size: $(SLICE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/check_size.py slice $(SLICE_NETLIST)
@@ -162,6 +162,11 @@ check-power: $(FLAT_TOP_NETLIST) $(SLICE_FINAL)
 	python3 scripts/power_ratio.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 		--slice-netlist $(SLICE_FINAL) --slice-spef $(SLICE_FINAL_SPEF) --work $(CHECKS)/power
 
+# Drop of the top's own grid, from the node voltages of the top's sign-off
+# run, without the one node at which that run draws each slice's current
+check-ir:
+	python3 scripts/ir_blocks.py $(BUILD)/signoff/dcr_top/ir --block 'u_slice_*' --limit-pct 2.0
+
 # Each check must fail on its bad input
 check-cases:
 	! python3 scripts/cell_mix.py tests/cases/slvt_heavy.v --max-slvt-pct 28 --label bad_case
@@ -170,6 +175,7 @@ check-cases:
 	! python3 scripts/scan_shift.py slice tests/cases/scan_gate_unjoined.v --work $(CHECKS)/cases
 	! TOP_DEF=tests/cases/channels_wide.def SLICE_LEF=tests/cases/channels_slice.lef tools/pnr_script.sh scripts/check_channels.tcl
 	! python3 scripts/power_ratio.py --reports tests/cases/power_idle_clocks_on.json tests/cases/power_workload.json
+	! python3 scripts/ir_blocks.py tests/cases/ir_spine_over --block 'u_slice_*' --limit-pct 2.0
 
 # Hand-off views
 # The top's netlist, parasitics and constraints come from its routed
@@ -214,12 +220,14 @@ bench:
 	signoff run signoff/dcr_top.toml --only design,bench
 
 signoff-slice: layout-slice
-	signoff run signoff/dcr_slice.toml
+	signoff run signoff/dcr_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice layout-top
-	signoff run signoff/dcr_top.toml
+	signoff run signoff/dcr_top.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-top
+# Both levels and the own checks, past any failure, with a count at the end
+signoff:
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
 
 # Continuous integration
 # scripts/ci.sh runs every step below, keeps going past a failure and ends
