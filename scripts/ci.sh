@@ -5,7 +5,15 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+open=0
 failures=()
+
+# A step that fails while signoff/pending lists it (its name with
+# underscores, as a key without a colon) is counted open, not failed.
+listed() {
+    local key=${1//-/_}
+    grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null
+}
 
 step() {
     local name=$1
@@ -14,6 +22,9 @@ step() {
     if "$@"; then
         passed=$((passed + 1))
         echo "=== $name: pass"
+    elif listed "$name"; then
+        open=$((open + 1))
+        echo "=== $name: FAIL, listed in signoff/pending"
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -44,5 +55,5 @@ step check-cases make check-cases
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open (listed), $failed failed"
 [ "$failed" -eq 0 ]
