@@ -89,3 +89,33 @@ every layout figure before routing rests on estimated parasitics.
      - 6 edges over by one track at global route
      - 0
      - die 441.8 x 462.8 um
+   * - R08
+     - slice
+     - db4b8de
+     - whole sign-off
+     - +16.3 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 1 marker (V0.M1.AUX.3)
+     - 155.7 x 204.1 um, 62.0%
+   * - R09
+     - top
+     - 10982e5
+     - whole sign-off, slice views of R08
+     - +6.71
+     - 0
+     - +5.93
+     - 0
+     - 0 (router)
+     - die 441.8 x 462.8 um
+   * - R10
+     - both
+     - fe0e0e7
+     - flat timing, rebudget, slice and top routed again
+     - +4.8 (flat, between registers)
+     - 0
+     - +7.8 (flat)
+     - 0
+     - 0 (router)
+     - slice 62.4%, skew 109.4 ps over both levels
