@@ -32,12 +32,96 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan, the RTL ties scan_out low"
 
-# First budget: the spine and the slice get 35% of the period each on every link port
+# Link port budgets, set once from the flat timing of both routed levels
+# and frozen ("Slice floorplan", Port budgets)
 [[timing.port]]
-name = ["rst_n", "in_*", "req_*", "out_*", "rsp_*", "st_*", "scan_in*", "scan_out*"]
+name = ["rst_n"]
 modes = ["func"]
-input_pct = [0.0, 65.0]
-output_pct = [0.0, 65.0]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["in_valid", "in_kind*", "in_last", "in_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.415]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["in_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["req_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.460]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["req_addr*", "req_len*"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["req_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["out_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.460]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["out_first", "out_last", "out_addr*", "out_len*", "out_strb*", "out_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["out_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.415]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.395]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["st_*"]
+modes = ["func"]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.460]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.460]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
