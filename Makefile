@@ -121,13 +121,22 @@ FLAT_TOP_NETLIST ?= $(TOP_LAYOUT)/dcr_top.v
 FLAT_TOP_SPEF ?= $(TOP_LAYOUT)/dcr_top.spef
 FLAT_IDEAL_CLOCKS ?= 0
 
-.PHONY: checks check-size check-four-state check-scan check-channels check-flat check-power check-ir check-cases
-checks: check-size check-four-state check-scan check-channels check-flat check-power check-ir
+.PHONY: checks check-size check-slvt check-four-state check-scan check-channels check-flat check-power check-ir check-cases
+checks: check-size check-slvt check-four-state check-scan check-channels check-flat check-power check-ir
 
+# Every line runs, and the target fails at the end if one failed.
 check-size: $(SLICE_NETLIST) $(TOP_NETLIST)
-	python3 scripts/check_size.py slice $(SLICE_NETLIST)
-	python3 scripts/check_size.py top $(TOP_NETLIST)
-	python3 scripts/cell_mix.py $(SLICE_NETLIST) --max-slvt-pct 28 --label slice_synth
+	status=0; \
+	python3 scripts/check_size.py slice $(SLICE_NETLIST) || status=1; \
+	python3 scripts/check_size.py top $(TOP_NETLIST) || status=1; \
+	exit $$status
+
+# SLVT share of the final netlists, after timing repair
+check-slvt: $(SLICE_FINAL) $(TOP_FINAL)
+	status=0; \
+	python3 scripts/cell_mix.py $(SLICE_FINAL) --max-slvt-pct 28 --label slice_final || status=1; \
+	python3 scripts/cell_mix.py $(TOP_FINAL) --max-slvt-pct 28 --label top_final || status=1; \
+	exit $$status
 
 check-four-state: $(SLICE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/four_state.py slice $(SLICE_NETLIST) --work $(CHECKS)/four_state/synth

@@ -34,6 +34,7 @@ signoff run signoff/dcr_top.toml ${SIGNOFF_FLAGS:-} > build/signoff/dcr_top.log 
 top_signoff=$!
 
 step size make check-size
+step slvt-share make check-slvt
 step four-state make check-four-state
 step scan-shift make check-scan
 step channels make check-channels
