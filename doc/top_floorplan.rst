@@ -197,28 +197,24 @@ register that captures an input or launches an output should be clocked
 near that mean. Right after the tree the flow collects every register that
 a functional port reaches through logic (forward from the inputs, backward
 from the outputs) and compares its late arrival at SS with the mean of all
-registers. A leaf net whose port registers are more than 10 ps early gets a
-BUFx2 in front of those registers, one round at a time with a new
-measurement. Late registers are left as they are. The result goes to
-``reports/port_registers.txt``. In the closure run:
+registers. The port registers of a leaf net that are more than 10 ps early
+get BUFx4 delay buffers, each driving at most twelve of them, one round at
+a time with a new measurement. Late registers are left as they are. The
+result goes to ``reports/port_registers.txt``. In run R11:
 
 ============================  =================================
 item                          value
 ============================  =================================
 port registers                2,758
-delay buffers                 10, in 3 rounds
-offset after the tree         -10.0 to +55.3 ps
-offset after routing          p5 -7.6, p50 -0.6, p95 +7.9 ps
+delay buffers                 3, in 2 rounds
+offset after the tree         -9.6 to +19.2 ps
 ============================  =================================
 
-After routing, the registers more than 30 ps from the mean are 23 bits of
-``u_port1.r_data_q`` (+48 ps) and 17 of ``u_port1.u_w_out.words``
-(+45 ps), which sit on late branches behind their clock gates, and the
-register block's, which are on ``cfg_clk`` and read about +52 ps against
-``clk``'s mean because of the ``cfg_clk`` root gate. An attempt to lift
-late registers one level up the tree met them all within 30 ps in one
-run, but that run ended 7.6 ps worse in setup and 3.8 ps worse in spread
-(its pins were also matched differently), and it was taken out again.
+An earlier rule put one BUFx2 in front of every early register of a leaf
+net. On the routed top of R09 one of them drove 29 registers of
+``u_port0.r_data_q``, whose clock pins then saw 76 ps of slew at the
+typical corner, against the sign-off limit of 60 ps, and arrived 42 ps
+after the mean, against the port skew limit of 35 ps.
 
 Note that the SDC's reference pin is timed late for the launch and the
 capture register early, so a port path loses about 10% of the clock
@@ -252,34 +248,29 @@ Balance over both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice's registers see its pin's arrival plus its own insertion delay,
-which its slow view gives as 246.3 to 355.4 ps (``min_clock_tree_path`` and
+which its slow view gives as 261.1 to 317.8 ps (``min_clock_tree_path`` and
 ``max_clock_tree_path``, gates included). The spread over both levels is
-therefore at least 109 ps, and the pins must agree within the remaining
-11 ps. The flow writes ``reports/clock_balance.txt`` after the tree,
-``clock_balance_global_route.txt`` after global route and
-``clock_balance_routed.txt`` after detailed route. In the closure run, at
-SS:
+therefore at least 57 ps, and the pins and the spine's registers share the
+rest of the 120 ps. The flow writes ``reports/clock_balance.txt`` after the
+tree, ``clock_balance_global_route.txt`` after global route and
+``clock_balance_routed.txt`` after detailed route. In run R11, at SS:
 
 ================================  =================  ===================
 point                             global route (ps)  routed (ps)
 ================================  =================  ===================
-root gate clock pins              201.6 to 231.0     184.5 to 200.1
-slice clk pins                    312.8 to 321.1     283.5 to 288.6
-slice registers                   559.1 to 676.6     529.8 to 644.0
-spine registers                   593.1 to 670.4     559.2 to 633.3
-                                  (mean 611.4)       (mean 576.2)
-link registers                    615.9 to 680.3     568.2 to 619.0
-spread over both levels           121.1              114.2
+root gate clock pins              217.5 to 236.3     206.0 to 228.0
+slice clk pins                    328.9 to 343.5     320.5 to 322.2
+slice registers                   590.0 to 661.3     581.6 to 639.9
+spine registers                   586.6 to 630.4     559.4 to 602.0
+                                  (mean 604.5)       (mean 578.0)
+link registers                    601.5 to 660.4     556.2 to 624.0
+spread over both levels           74.7               83.7
 ================================  =================  ===================
 
-The routed spread is within the 120 ps limit. At global route it was 1 ps
-over. Once routed, the pins were 12.4 ps apart, and the trim brought them
-to 5.1 ps. The
-spine's latest register (633.3 ps) is an outlier, and its p95 is 584.6 ps.
-
-The slice constraints assume 150 ps at the slice clk pin, and the tree gives
-about 285 ps at SS after routing. The slice constraint and this structure
-have to agree on one value.
+Flat timing of both routed levels, which reads every register and SRAM
+clock pin of the slices too, gives 109.4 ps (run R10), within the 120 ps
+limit. The slice's SDC sets a nominal source latency at its pin, which
+moves every arrival in the slice alike and so does not enter its timing.
 
 Scan
 ----
@@ -300,65 +291,33 @@ pin on the south edge.
 Status
 ------
 
-The closure run took the synthesized spine (63,753 cells, 33,163
-registers, 990 clock gates) with the views of the routed slice (RTL of
-about 06:18, ``slice_0618``), and went through detailed routing with
-``make layout-top`` stage targets at 4 threads (8 for the router), pinned
-to CPUs 8 to 15. Slack is at SS for setup and at FF for hold. The routed
-figures are from ``extract_parasitics -for_timing``.
+Run R11 is ``make signoff`` on a clean checkout: the synthesized spine
+(63,454 cells, 33,163 registers, 990 clock gates) with the views of the
+routed slice of the same run, at 4 threads (8 for the router). Slack is at
+SS for setup and at FF for hold, and the routed figures are from
+``extract_parasitics -for_timing``.
 
-==================  =========  =========  ========  ============  =============
-stage               setup WNS  setup TNS  hold WNS  hold buffers  note
-                    (ps)       (ns)       (ps)      added
-==================  =========  =========  ========  ============  =============
-placement           -52.9      -0.39      (ideal)   0             72% with slices
-tree and repair     -13.2      -0.11      +4.5      6,175         73%
-global route        -1.1       -0.002     +2.0      2,791         6 overflow
-detailed route      +0.5       0.00       +6.3      0             0 violations
-==================  =========  =========  ========  ============  =============
+==================  =========  =========  ========  ==============
+stage               setup WNS  setup TNS  hold WNS  note
+                    (ps)       (ns)       (ps)
+==================  =========  =========  ========  ==============
+placement           -94.0      -1.37      (ideal)   72% with slices
+tree and repair     -45.0      -1.04      +0.8      73%
+global route        -0.1       -0.0001    +1.1      2 edges over
+detailed route      +4.9       0.00       +3.3      0 violations
+ECO                 +4.9       0.00       +3.3      nothing to do
+==================  =========  =========  ========  ==============
 
-The routed top holds 8,560 hold buffers, against 9,963 in the run before,
-and the utilization is 73% with the slices. Global route ended with 6 gcell
-edges one track over their adjusted capacity, all with free tracks, and the
-spine's cuts are at most 45% of their tracks.
+Global route ended with two gcell edges one track over their adjusted
+capacity, both with free tracks, and the router finished with no violation.
+The flow gate (``make ci-top-gate``) passes.
 
-The run before, on the earlier spine, ended at -95.4 ps (TNS -8.58 ns)
-with a spread of 135.1 ps over both levels. Three changes closed it:
-
-* The spine's ready and valid inputs no longer reach clock-gate enables or
-  counters through deep logic. The dealer counts completions from a
-  registered handshake pulse, one cycle later. The command queue's next
-  states are prepared from flops, and ``bar_cmd_valid`` only picks one.
-  AR, AW and W leave each AXI4 port through a two-entry output FIFO that
-  is filled while it has room, so the FIFOs behind it, the order queue and
-  every clock gate depend on flops alone, and ``m*_axi_*ready`` only pops
-  the output FIFO. A second AW that waits in the AW output holds back its
-  burst's first W beat, so that AW still leaves before its data.
-* Each root gate has its own enable register (see Clock).
-* The slice pins are matched after global route and trimmed after routing,
-  and hold repair runs after the tree and again at global route, with the
-  global route's setup repair aiming 10 ps past zero.
-
-The worst setup paths after routing all start at ``bar_cmd_valid``, with
-390 ps of outside delay:
-
-=====================================  ===========
-endpoint                               slack (ps)
-=====================================  ===========
-``u_queue.stage_valid_q``              +0.46
-``u_queue.held_q[1]``                  +6.14
-``u_queue.held_q[2]``                  +6.43
-``u_queue.take_ready_q``               +6.55
-``u_queue.held_q[0]``                  +8.36
-=====================================  ===========
-
-The input passes four gates, where it is ANDed with the queue's
-take-ready flop, both reset synchronizer outputs and the synchronous
-reset, and four hold buffers (71 ps), which the derate share of the port's
-hold check asks for. Folding the two synchronizer terms into the
-take-ready flop would save two gates. The worst hold paths are a scan hop into the link of
-``u_slice_sw`` (+6.3 ps) and ``m0_axi_awready`` into the AW output FIFO
-(+6.8 ps).
+The barrier command input was the worst path of the earlier tops. Synthesis
+timed it with ideal clocks, so it built six levels of logic behind the
+port, and after the tree the port lost the derates' share of the clock
+latency and the hold buffers of its zero minimum budget on top. Synthesis
+now reads ``dcr_top.synth.sdc``, which takes every ``clk`` port budget
+80 ps harder (run R09).
 
 ``m*_axi_rvalid`` still drives the enables of the nine clock gates on each
 port's read data register, through the port buffer alone. Loading that
@@ -366,11 +325,12 @@ register in every cycle instead made the top testbench fail, because the
 link on the slice's gated clock then sampled data that changed in every
 cycle in simulation. The AXI4-Lite inputs reach no clock gate.
 
-The gate (``make ci-top-gate``) passes: setup +0.46 ps, hold +6.28 ps, no
-unconstrained endpoints, timing loops, placement errors, unconnected
-supply pins, unrouted nets or router violations. The GDS merge, the drop
-analysis, flat timing across both levels and the sign-off's clock and
-port skew checks have not been run on this layout.
+The whole sign-off of the R09 layout passed 23 checks, among them slack
+(42 of 42), drc, lvs, routing, power and the grid, and failed six.
+Structure, crossings and gatesim were mended in the configuration and the
+bench, port skew and clock slew in the port register delay buffers (see
+Port registers), and the drop is listed as a fault of the tool's model of
+the slices (``signoff/pending``).
 
 .. image:: pictures/top_placed.png
    :width: 45%
@@ -378,7 +338,7 @@ port skew checks have not been run on this layout.
 .. image:: pictures/top_routed.png
    :width: 45%
 
-The pictures come from the closure run: ``top_floorplan.png`` from its
+The pictures come from run R11: ``top_floorplan.png`` from its
 grid stage, ``top_placed.png`` after placement, ``top_global_route.png``
 after global route and ``top_routed.png`` after detailed route, drawn by
 ``make top-pictures``.
