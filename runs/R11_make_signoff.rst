@@ -30,11 +30,23 @@ channels               pass    5.16 um between stacked slices
 floorplan              pass    23 of 23
 =====================  ======  =========================================
 
-The slice's sign-off passed 27 checks and failed sdc: its sign-off
-configuration still held every link port to the first budget (an outside
-delay of 65% of the period), against the frozen budgets in its SDC. The
-configuration now states them (commit efb3deb), and the slice and top
-sign-off runs were started again on it.
+The slice's first sign-off run passed 27 checks and failed sdc: its
+sign-off configuration still held every link port to the first budget (an
+outside delay of 65% of the period), against the frozen budgets in its SDC.
+The configuration now states them (commit efb3deb). Run again on the same
+layout at that commit, the slice's sign-off ends in SIGNOFF PASS:
+
+::
+
+    PASS  slack        36 of 36 items passed, 941 s
+    PASS  drc          3 of 3 items passed, 3826 s
+    PASS  clocks, sdc, constrained, exceptions, lvs, gatesim, ir ...
+    figures: synth_cells=67277 cell_area_um2=14875 power_mw=65.811
+             setup_slack_ns=0.008454 hold_slack_ns=0.007501
+    SIGNOFF PASS dcr_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Its figures are the slice rows of ``runs/signoff.csv``.
 
 This run went wrong in one way of our own making. The top's sign-off ran
 beside the slice's second run, the flat timing and the idle power check,
