@@ -103,7 +103,7 @@ First review
        growth).
      - Slice flow through clock tree and repair, with utilization from the
        floorplan check script.
-     - holds: 62.0% after scan, tree, repair and ECO (R06)
+     - holds: 62.4% after scan, tree, repair and ECO (R11)
    * - 8
      - A block's first texel predicted from 0 needs a 25-bit residual for
        depths of 2^23 and up, so no tile reaches half size.
@@ -142,7 +142,8 @@ First review
        RVT.
      - Slow-corner timing of the placed slice with scan flops and derates,
        and the SLVT share.
-     - holds in the slice: routed with scan flops and derates, SLVT 5.0% (R06); open at the top (R05)
+     - holds: slice +8.5 ps of setup at sign-off with scan flops and
+       derates, SLVT 4.2% (R11); top +4.9 ps after routing (R11)
    * - 12
      - Two metadata SRAMs side by side put one's pins against the other's
        back, with no room for its nets or hold buffers.
