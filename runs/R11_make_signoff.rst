@@ -48,6 +48,13 @@ layout at that commit, the slice's sign-off ends in SIGNOFF PASS:
 
 Its figures are the slice rows of ``runs/signoff.csv``.
 
+Flat timing of the two routed levels of this run, run again alone after
+the sign-off runs had been started one at a time (``make check-flat``'s
+script, both modes): +4.8 ps of setup and +7.8 ps of hold between
+registers, 43.9 to 82.7 ps of setup and 35.9 to 48.1 ps of hold on the
+worst boundary path of each instance, and 106.8 ps of skew over the
+registers and SRAM clock pins of both levels. PASS in both modes.
+
 This run went wrong in one way of our own making. The top's sign-off ran
 beside the slice's second run, the flat timing and the idle power check,
 and the machine ran out of memory: both sign-off runs were killed, and the
