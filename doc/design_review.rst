@@ -1,16 +1,15 @@
 Design review
 =============
 
-Before design work the plan was read against the requirements by people who
-had no part in writing it. They worked concrete cases through it and kept only
-faults that they could show with a failing case. A second reading of the plan
-later added cases S1 to S4. The table keeps each case, its severity, the fix
-that the specification now carries, and the test or run that must show the fix
-holding. The state column says whether that test or run has been seen to pass,
-and in which run.
+Before design work the plan was read against the requirements, working
+concrete cases through it and keeping only faults that a failing case could
+show. A second reading of the plan later added cases S1 to S4. The table
+keeps each case, its severity, the fix that the specification now carries,
+and the test or run that must show the fix holding. The state column says
+whether that test or run has been seen to pass, and in which run.
 
 Bench runs are named by their plusargs: ``top`` is the top-level testbench
-(design.json) and ``slice`` the slice testbench (designs/dcr_slice.json).
+(designs/dcr_top.json) and ``slice`` the slice testbench (designs/dcr_slice.json).
 
 First review
 ------------
