@@ -236,8 +236,8 @@ port                   dir   width  meaning
 ``out_valid``          out   1      write beat
 ``out_first``          out   1      first beat; address and length valid
 ``out_last``           out   1      last beat
-``out_addr``           out   40
-``out_len``            out   4      beats minus one
+``out_addr``           out   40     zero without ``out_first``
+``out_len``            out   4      beats minus one; zero without ``out_first``
 ``out_strb``           out   32
 ``out_data``           out   256
 ``out_credit``         in    1      beat credit returned

@@ -298,8 +298,8 @@ signal group    rule
 ``out_*``       one write beat in each cycle that ``out_valid`` is high.
                 The other ``out_*`` signals are valid only with
                 ``out_valid``. ``out_addr`` and ``out_len`` are valid with
-                ``out_first``. A
-                burst starts only when the slice holds a credit for every one
+                ``out_first`` and read zero in every other cycle, so the
+                address lines toggle only at a burst's start. A burst starts only when the slice holds a credit for every one
                 of its beats and has all its beats buffered, so its beats
                 follow each other without a gap.
 ``out_credit``  returns one beat credit a cycle. The slice starts with

@@ -884,6 +884,8 @@ module slice_tb;
 
   assert property (@(posedge clk) disable iff (in_reset) out_valid && out_first |-> out_len <= 4'd7)
     else fail("burst longer than 8 beats");
+  assert property (@(posedge clk) disable iff (in_reset) !(out_valid && out_first) |-> out_addr == '0 && out_len == '0)
+    else fail("burst address or length held outside a first beat");
   assert property (@(posedge clk) disable iff (in_reset) req_valid |-> req_len inside {4'd0, 4'd1, 4'd7})
     else fail($sformatf("read request of length %0d", req_len));
   assert property (@(posedge clk) disable iff (in_reset) st_done |=> !st_done)
