@@ -112,12 +112,13 @@ all: views
 # stacked slices, flat timing with skew and port budgets, idle power ratio.
 CHECKS := $(BUILD)/checks
 SLICE_FINAL := $(BUILD)/slice/layout/dcr_slice.v
+TOP_FINAL := $(BUILD)/top/layout/dcr_top.v
 SLICE_FINAL_SPEF := $(BUILD)/slice/layout/dcr_slice.spef
 TOP_PLACED_DB := $(BUILD)/top/layout/3_place.odb
 
 # Flat timing reads the routed top and slices with their parasitics and
 # propagated clocks.
-FLAT_TOP_NETLIST ?= $(TOP_LAYOUT)/dcr_top.v
+FLAT_TOP_NETLIST ?= $(TOP_FINAL)
 FLAT_TOP_SPEF ?= $(TOP_LAYOUT)/dcr_top.spef
 FLAT_IDEAL_CLOCKS ?= 0
 
@@ -190,7 +191,6 @@ check-cases:
 # The top's netlist, parasitics and constraints come from its routed
 # database; the slice's from its own final stage.
 HANDOFF := $(BUILD)/handoff
-TOP_FINAL := $(TOP_LAYOUT)/dcr_top.v
 
 $(TOP_LAYOUT)/final.hash: $(TOP_LAYOUT)/7_eco.odb FORCE
 	@$(call stamp,$(TOP_LAYOUT)/7_eco.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC),final)
