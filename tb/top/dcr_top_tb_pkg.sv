@@ -514,6 +514,9 @@ package dcr_top_tb_pkg;
         if ((data[b] & mask) !== (write_data[beat_key] & mask))
           fail($sformatf("port %0d: %s write at %h beat %0d has data %h, expected %h", port,
                          tile ? "tile" : "color metadata", address, b, data[b] & mask, write_data[beat_key] & mask));
+        if ((data[b] & ~mask) !== '0)
+          fail($sformatf("port %0d: %s write at %h beat %0d has data %h in bytes whose strobe is low", port,
+                         tile ? "tile" : "color metadata", address, b, data[b] & ~mask));
         write_data.delete(beat_key);
         write_strobe.delete(beat_key);
       end

@@ -707,6 +707,11 @@ module top_tb;
     if ((!cfg_rst_n || !rst_n) && bar_cmd_ready !== 1'b0)
       fail($sformatf("bar_cmd_ready is %b while a reset is asserted (rst_n %b cfg_rst_n %b)", bar_cmd_ready, rst_n,
                      cfg_rst_n));
+
+    // The register block leaves reset two cfg_clk edges after the release,
+    // so no command may be taken before the fifth cycle.
+    if (cfg_rst_n && cycle - cfg_released_cycle < 5 && bar_cmd_ready === 1'b1)
+      fail($sformatf("bar_cmd_ready is high %0d cycles after cfg_rst_n was released", cycle - cfg_released_cycle));
   end
 
   // Resets are asserted and released a quarter period after a rising edge,
@@ -740,6 +745,20 @@ module top_tb;
 
   task automatic release_cfg_rst();
     edge_delay();
+    cfg_rst_n = 1'b1;
+    cfg_released_cycle = cycle;
+  endtask
+
+  // cfg_rst_n asserted and released between two clk edges, in a cycle whose
+  // cfg_clk_phase is the one given. It has no minimum width, unlike rst_n.
+  task automatic pulse_cfg_rst(bit phase);
+    do
+      edge_delay();
+    while (cfg_clk_phase !== phase);
+    cfg_rst_n = 1'b0;
+    cfg_reset_epoch++;
+    registers_cleared();
+    #(real'(high_ps) * 1ps);
     cfg_rst_n = 1'b1;
     cfg_released_cycle = cycle;
   endtask
@@ -1251,6 +1270,30 @@ module top_tb;
       fail($sformatf("command taken %0d cycles after cfg_rst_n was released", last_accept_cycle - cfg_released_cycle));
     check_register(12'h11C, 32'h0, " (descriptor 0 valid after cfg_rst_n)");
     wait_all_done();
+
+    // A pulse shorter than a clk cycle, in either cfg_clk phase, with a
+    // command offered from the cycle it starts. The command must wait for
+    // the register block and then copy the cleared descriptor.
+    for (int phase = 0; phase < 2; phase++) begin
+      program_descriptor(0, surface);
+      started = barriers_accepted;
+      fork
+        pulse_cfg_rst(phase[0]);
+        begin
+          wait (!cfg_rst_n);
+          push_command(0, 0, 64);
+        end
+      join
+      while (barriers_accepted == started)
+        @(negedge clk);
+      $display("command taken %0d cycles after a short cfg_rst_n pulse in cfg_clk phase %0d",
+               last_accept_cycle - cfg_released_cycle, phase);
+      if (last_accept_cycle - cfg_released_cycle > 8)
+        fail($sformatf("command taken %0d cycles after a short cfg_rst_n pulse",
+                       last_accept_cycle - cfg_released_cycle));
+      wait_all_done();
+      check_register(12'h11C, 32'h0, " (descriptor 0 valid after a short cfg_rst_n pulse)");
+    end
 
     program_descriptor(0, surface);
     push_command(0, 1024, 300);
