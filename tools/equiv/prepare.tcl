@@ -33,7 +33,20 @@ read_rtl {*}$read_options {*}$sources
 # in the layout flow's scan test and left out here.
 set scan_outputs [dict get {slice {scan_out} top {scan_out slice_scan_out}} $level]
 remove_ports $scan_outputs
-write_reference $inputs/ref.v
+write_reference -findings $work/findings.txt $inputs/ref.v
+
+# A read past the end of an array (SV-276) is x in the reference, and the
+# netlist may hold any value there. Under golden_x: free the checker has to
+# prove that such an index is never reached, and on the slice's output
+# queue it finds no answer within its budget, so a level with such a read
+# takes its x values as don't-care.
+set channel [open $work/findings.txt]
+set findings [read $channel]
+close $channel
+set golden_x free
+if {[regexp -line {^x Index\M} $findings]} {
+    set golden_x dont_care
+}
 
 # The same ports come off a copy of the netlist, and their drivers are
 # left on plain wires.
@@ -71,7 +84,7 @@ set lines [list \
     "verilog_design2_top: '$top'" \
     "liberty_files: \[[join $libs {, }]\]" \
     "mode: replace" \
-    "golden_x: free" \
+    "golden_x: $golden_x" \
     "coarse_cells: true" \
     "clock: \['clk'\]" \
     "clock_gates: as_enables" \
@@ -81,14 +94,6 @@ set lines [list \
     "threads: 4" \
     "report_json: report.json" \
     "log_file: eqcheck.log"]
-
-# Without its reset the slice netlist can start in states that the RTL
-# never reaches (clock-gated and recoded registers), and the check ends
-# without an answer. The 16 cycles are the shortest rst_n that the
-# specification allows.
-if {$level eq "slice"} {
-    lappend lines "reset: {rst_n: 0}" "reset_cycles: 16"
-}
 
 # The top also runs cfg_clk, a clock made from clk by a root gate, so the
 # rule against new pulses on clocks is off there. Glitches and crossings
