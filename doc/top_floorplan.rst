@@ -332,6 +332,12 @@ bench, port skew and clock slew in the port register delay buffers (see
 Port registers), and the drop is listed as a fault of the tool's model of
 the slices (``signoff/pending``).
 
+Run R12 rebuilt the same layout from a clean checkout, and its whole
+sign-off passed 28 checks: slack (42 of 42 items, +6.3 ps of setup and
++5.7 ps of hold), clocks, drc, lvs, gatesim, power and the rest. Only the
+drop stays open, at 2.76% on the node where the analysis draws a slice's
+whole current and 1.56% at every other node of the top.
+
 .. image:: pictures/top_placed.png
    :width: 45%
 

@@ -119,3 +119,23 @@ every layout figure before routing rests on estimated parasitics.
      - 0
      - 0 (router)
      - slice 62.4%, skew 109.4 ps over both levels
+   * - R11
+     - both
+     - 276219f
+     - make signoff on a clean checkout; the top's sign-off cut short
+     - +8.5 slice (sign-off), +4.9 top (flow)
+     - 0
+     - +7.5 slice (sign-off), +3.3 top (flow)
+     - 0
+     - 0 (sign-off drc, slice)
+     - slice 62.4%, die 441.8 x 462.8 um
+   * - R12
+     - both
+     - a12a26b
+     - make signoff on a clean checkout, both whole sign-off runs
+     - +8.5 slice, +6.3 top (sign-off)
+     - 0
+     - +7.5 slice, +5.7 top (sign-off)
+     - 0
+     - 0 (sign-off drc, both levels)
+     - slice 62.4%, die 441.8 x 462.8 um
