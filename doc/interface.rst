@@ -108,9 +108,12 @@ first W beat (AWVALID rises at least one cycle before that burst's first
 WVALID), and up to four AWs may run ahead of their data.
 
 The two slices of a side share their port a burst at a time, in turn. When
-both have a read request waiting, the port never issues two ARs in a row
-from one of them, and the same holds for write bursts on AW. Which slice
-goes first after reset is free. W beats follow the order of the AWs.
+both have a read request waiting, the port never picks two in a row from one
+of them, and the same holds for write bursts on AW. The port picks up to two
+addresses ahead of ARVALID (AWVALID) into an output stage, so two addresses
+from one slice can still leave in a row after a time in which only that
+slice had one waiting. Which slice goes first after reset is free. W beats
+follow the order of the AWs.
 
 AXI4-Lite subordinate port (``cfg_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -258,9 +258,10 @@ module dcr_tb_axi_memory
       end
 
       // Write address
-      awready = chance(settings.aw_ready_percent, stream);
+      awready = held_ready(CHANNEL_AW, port, chance(settings.aw_ready_percent, stream));
       if (awvalid && awready) begin
         check_attributes("write", awaddr, awlen, awsize, awburst, awlock, awcache, awprot, awid);
+        address_taken(CHANNEL_AW, port, awid);
         addresses.push_back('{id: awid, address: awaddr, length: awlen,
                               serial: scoreboard::check_write_address(port, awid, awaddr, awlen)});
       end
@@ -296,9 +297,10 @@ module dcr_tb_axi_memory
       match_writes();
 
       // Read address
-      arready = chance(settings.ar_ready_percent, stream);
+      arready = held_ready(CHANNEL_AR, port, chance(settings.ar_ready_percent, stream));
       if (arvalid && arready) begin
         check_attributes("read", araddr, arlen, arsize, arburst, arlock, arcache, arprot, arid);
+        address_taken(CHANNEL_AR, port, arid);
         if (arlen != 8'd0 && arlen != 8'd1 && arlen != 8'd7)
           fail($sformatf("port %0d: read at %h has %0d beats", port, araddr, arlen + 1));
         if (trace)

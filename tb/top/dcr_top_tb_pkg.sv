@@ -147,6 +147,54 @@ package dcr_top_tb_pkg;
   bit write_burst_open [2];
   int unsigned port_transactions [2];
 
+  // Address holds and slice turns, indexed by channel, port and slice
+
+  localparam int CHANNEL_AW = 0;
+  localparam int CHANNEL_AR = 1;
+
+  bit address_hold [2];
+  int unsigned let_through [2][2];
+  int unsigned addresses_taken [2][2][2];
+  bit turns_open [2][2];
+  int unsigned turns_due [2][2][2];
+  int unsigned turns_checked [2][2];
+  int unsigned turns_taken [2][2];
+  bit turn_last [2][2];
+
+  function automatic logic held_ready(int channel, int port, logic drawn);
+    if (!address_hold[channel])
+      return drawn;
+    return let_through[channel][port] != 0;
+  endfunction
+
+  // turns_due counts the addresses that each slice is known to have
+  // waiting. While both counts are above zero, the IDs must alternate.
+  function automatic void address_taken(int channel, int port, logic [3:0] id);
+    string name;
+    bit slice;
+
+    name = channel == CHANNEL_AW ? "AW" : "AR";
+    slice = id[0];
+    addresses_taken[channel][port][slice]++;
+    if (address_hold[channel] && let_through[channel][port] != 0)
+      let_through[channel][port]--;
+    if (!turns_open[channel][port])
+      return;
+
+    if (turns_taken[channel][port] > 0) begin
+      turns_checked[channel][port]++;
+      if (slice == turn_last[channel][port])
+        fail($sformatf("port %0d: two %ss in a row from ID %0d while ID %0d had one waiting", port, name, id,
+                       id ^ 4'd1));
+    end
+    turns_taken[channel][port]++;
+    turn_last[channel][port] = slice;
+    if (turns_due[channel][port][slice] > 0)
+      turns_due[channel][port][slice]--;
+    if (turns_due[channel][port][slice] == 0)
+      turns_open[channel][port] = 0;
+  endfunction
+
   // Sustained-rate bookkeeping
   longint tile_write_cycles [$];
   realtime tile_write_times [$];

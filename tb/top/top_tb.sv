@@ -1493,10 +1493,91 @@ module top_tb;
     end_test();
   endtask
 
+  // Slice turns behind a held AW or AR
+  //
+  // Each slice has one group of workload tiles, which read 2 beats and write
+  // 4. Once AW has been held long enough, W has drained and each slice's 16
+  // beat credits are spent on bursts that wait for their AW, so each has 4
+  // waiting. Once AR has been held long enough, the data read before the
+  // hold has been converted, the 32-beat room is free, and each slice has 4
+  // requests waiting, one for each request credit. Fewer can wait only when
+  // fewer remain in the group.
+
+  localparam int unsigned TURN_TILES = 256;
+  localparam int unsigned TURN_HOLD = 150;
+  localparam int unsigned TURNS_WAITING = 4;
+
+  task automatic check_turns(int channel, logic [1:0] descriptor, longint unsigned first);
+    string name;
+    int unsigned start [2][2];
+    int unsigned work;
+    longint deadline;
+    bit under_way;
+
+    name = channel == CHANNEL_AW ? "AW" : "AR";
+    for (int p = 0; p < 2; p++)
+      for (int j = 0; j < 2; j++)
+        start[p][j] = addresses_taken[channel][p][j];
+    push_command(descriptor, first, TURN_TILES);
+
+    // all four slices under way
+    deadline = cycle + 4000;
+    do begin
+      @(negedge clk);
+      under_way = 1;
+      for (int p = 0; p < 2; p++)
+        for (int j = 0; j < 2; j++)
+          if (addresses_taken[channel][p][j] - start[p][j] < 8)
+            under_way = 0;
+    end while (!under_way && cycle < deadline);
+    if (!under_way)
+      fail($sformatf("turns on %s: the slices did not all start", name));
+
+    // The port may have chosen its next addresses before the hold, while
+    // only one slice had one waiting. A few are let through after a first
+    // hold, so only addresses chosen with both queues full are checked.
+    address_hold[channel] = 1;
+    wait_cycles(TURN_HOLD);
+    let_through[channel][0] = 4;
+    let_through[channel][1] = 4;
+    deadline = cycle + 200;
+    while ((let_through[channel][0] != 0 || let_through[channel][1] != 0) && cycle < deadline)
+      @(negedge clk);
+    if (let_through[channel][0] != 0 || let_through[channel][1] != 0)
+      fail($sformatf("turns on %s: the addresses let through did not leave", name));
+    wait_cycles(TURN_HOLD);
+
+    // release
+    work = channel == CHANNEL_AW ? 64 : 65;
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j < 2; j++) begin
+        int unsigned left;
+        left = work - (addresses_taken[channel][p][j] - start[p][j]);
+        turns_due[channel][p][j] = left < TURNS_WAITING ? left : TURNS_WAITING;
+        if (left < TURNS_WAITING)
+          fail($sformatf("turns on %s: ID %0d has only %0d left to send", name, 2 * p + j, left));
+      end
+      turns_taken[channel][p] = 0;
+      turns_checked[channel][p] = 0;
+      turns_open[channel][p] = 1;
+    end
+    address_hold[channel] = 0;
+    wait_all_done();
+
+    for (int p = 0; p < 2; p++) begin
+      $display("port %0d: %0d %ss after the hold checked for turns", p, turns_checked[channel][p], name);
+      if (turns_open[channel][p] || turns_checked[channel][p] < 2 * TURNS_WAITING - 2)
+        fail($sformatf("port %0d: the turn check on %s ended after %0d addresses", p, name,
+                       turns_checked[channel][p]));
+      turns_open[channel][p] = 0;
+    end
+  endtask
+
   // Random back-pressure and latencies
 
   task automatic test_backpressure();
     surface_t surfaces [3];
+    surface_t turn_surface;
     settings.read_latency = 4 + random_below(60);
     settings.read_jitter = random_below(40);
     settings.write_latency = 1 + random_below(30);
@@ -1535,6 +1616,18 @@ module top_tb;
         wait_all_done();
     end
     wait_all_done();
+
+    // slice turns, with every channel ready but the one held
+    turn_surface = make_surface(3);
+    stimulus::fill_surface(turn_surface.tile_base, turn_surface.depth_base, 0, 2 * TURN_TILES, MIX_ANY, 1);
+    program_descriptor(3, turn_surface);
+    settings.aw_ready_percent = 100;
+    settings.w_ready_percent = 100;
+    settings.ar_ready_percent = 100;
+    settings.r_valid_percent = 100;
+    settings.b_valid_percent = 100;
+    check_turns(CHANNEL_AW, 3, 0);
+    check_turns(CHANNEL_AR, 3, TURN_TILES);
     slow_register_responses = 0;
     check_counts();
     end_test();
