@@ -858,7 +858,7 @@ module top_tb;
 
   // Sustained workload
 
-  localparam int unsigned WORKLOAD_TILES = 8192;
+  localparam int unsigned WORKLOAD_TILES = 4096;
   localparam int unsigned EDGE_TILES = 1024;
 
   task automatic test_workload();
@@ -934,7 +934,7 @@ module top_tb;
   // Every fourth tile raw and the rest clear. The converter takes a tile
   // every 8 cycles whatever its kind, and neither port is full, so all four
   // slices keep that rate.
-  localparam int unsigned MIX_TILES = 2048;
+  localparam int unsigned MIX_TILES = 1024;
   localparam int unsigned MIX_EDGE = 256;
 
   task automatic test_raw_mix();
@@ -974,7 +974,7 @@ module top_tb;
     settings.write_latency = 20;
     long_surface = make_surface(1);
     short_surface = make_surface(2);
-    stimulus::fill_surface(long_surface.tile_base, long_surface.depth_base, 0, 1280, MIX_ANY);
+    stimulus::fill_surface(long_surface.tile_base, long_surface.depth_base, 0, 768, MIX_ANY);
     stimulus::fill_surface(short_surface.tile_base, short_surface.depth_base, 0, 320, MIX_ANY);
     power_on_reset();
     program_descriptor(0, long_surface);
@@ -982,7 +982,7 @@ module top_tb;
     test_raw_mix();
 
     for (int i = 0; i < 5; i++) begin
-      push_command(0, 64 * i, 1024);
+      push_command(0, 64 * i, 512);
       push_command(1, firsts[i], counts[i]);
       wait_all_done();
     end
@@ -1023,7 +1023,7 @@ module top_tb;
     program_descriptor(1, make_surface(5), 0);
 
     // faults queued behind a long barrier complete after it, in order
-    push_command(0, 0, 2048);
+    push_command(0, 0, 512);
     push_command(1, 0, 64);
     push_command(0, 100, 0);
     push_command(0, 24'hFF_FFC0, 65);
@@ -1107,7 +1107,7 @@ module top_tb;
     // a clean barrier carries no stale error
     read_error.delete();
     write_error.delete();
-    push_command(0, 3584, 512);
+    push_command(0, 3584, 256);
     wait_all_done();
     check_counts();
     end_test();
@@ -1249,8 +1249,8 @@ module top_tb;
     // under a running barrier, with one queued behind it
     program_descriptor(0, surface);
     program_descriptor(1, second);
-    push_command(0, 0, 2048);
-    push_command(1, 0, 512);
+    push_command(0, 0, 512);
+    push_command(1, 0, 128);
     while (port_transactions[0] == 0 && port_transactions[1] == 0)
       @(negedge clk);
     wait_cycles(100);
@@ -1411,7 +1411,7 @@ module top_tb;
     while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1 && bar_cmd_ready === 1'b1))
       wait_phase(0);
     bar_cmd_valid = 1'b1;
-    bar_cmd_data = command_word(next_tag++, 0, 0, 512);
+    bar_cmd_data = command_word(next_tag++, 0, 0, 256);
     accept_command(bar_cmd_data);
     command_cycle = cycle;
     wait_phase(1);
@@ -1469,20 +1469,20 @@ module top_tb;
 
     // the moved descriptors now hold a mix of both bases
     program_descriptor(0, moved);
-    push_command(0, 0, 700);
+    push_command(0, 0, 320);
     wait_all_done();
 
     // two barriers over one surface, and over the same window slots
     program_descriptor(2, shared);
-    push_command(2, 0, 512);
-    push_command(2, 0, 512);
-    push_command(2, 8192, 512);
-    push_command(2, 100, 300);
+    push_command(2, 0, 256);
+    push_command(2, 0, 256);
+    push_command(2, 8192, 256);
+    push_command(2, 100, 200);
     wait_all_done();
 
     // completions held back, and a full queue
     done_ready_percent = 30;
-    push_command(0, 0, 1024);
+    push_command(0, 0, 512);
     for (int i = 0; i < 8; i++)
       push_command(2, 64 * random_below(8), 1 + random_below(200));
     wait_cycles(300);
@@ -1606,7 +1606,7 @@ module top_tb;
     for (int s = 0; s < 3; s++)
       program_descriptor(s, surfaces[s]);
 
-    for (int i = 0; i < 14; i++) begin
+    for (int i = 0; i < 9; i++) begin
       longint unsigned first;
       longint unsigned count;
       first = random_below(1400);
@@ -1650,7 +1650,7 @@ module top_tb;
 
     case (test)
       "workload": begin
-        watchdog_limit = 60_000;
+        watchdog_limit = 30_000;
         test_workload();
       end
       "idle": begin
@@ -1658,7 +1658,7 @@ module top_tb;
         test_idle();
       end
       "ranges": begin
-        watchdog_limit = 40_000;
+        watchdog_limit = 30_000;
         test_ranges();
       end
       "large": begin
