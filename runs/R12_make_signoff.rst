@@ -106,7 +106,13 @@ reads 4,256 SLVT cells of 84,147 (5.06%).
 
 The top's bench runs took 34.8 s together in this sign-off run
 (``rtl_simulation_s``), under the 40 s that sign-off allows a bench,
-while other checks shared the machine.
+while other checks shared the machine. The CI run of commit 63729ec read
+54 s for the same bench. After this run the top bench gained the
+turn-taking check on its ports and was then shortened where a barrier's
+length only repeated the same case (commit c5d181e): timed one run after
+another on the same machine, its twelve runs took 25.8 s against 34.3 s
+before, with coverage (99.4% of lines and branches) and the mutant
+verdicts unchanged, and 28.5 s inside a function-only sign-off run.
 
 Nothing in this run was skipped by hand. The drc check draws windows, and
 the windows it did not draw were not checked.
