@@ -142,7 +142,7 @@ First review
      - Slow-corner timing of the placed slice with scan flops and derates,
        and the SLVT share.
      - holds: slice +8.5 ps of setup at sign-off with scan flops and
-       derates, SLVT 4.2% (R11); top +4.9 ps after routing (R11)
+       derates, SLVT 4.2%; top +6.3 ps at sign-off, SLVT 5.1% (R12)
    * - 12
      - Two metadata SRAMs side by side put one's pins against the other's
        back, with no room for its nets or hold buffers.
