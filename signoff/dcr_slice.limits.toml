@@ -34,3 +34,8 @@ max = 32
 [[goal]]
 figure = "bench_tile_interval_cycles"
 max = 8.0
+
+# Outline at the specification's 63% utilization and 1.3:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 31800

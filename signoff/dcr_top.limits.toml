@@ -77,3 +77,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 31.5
+
+# Outline of the assembled top, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 204500
