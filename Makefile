@@ -177,8 +177,28 @@ check-power: $(FLAT_TOP_NETLIST) $(SLICE_FINAL)
 check-ir:
 	python3 scripts/ir_blocks.py $(BUILD)/signoff/dcr_top/ir --block 'u_slice_*' --limit-pct 2.0
 
+# Most beats held in each slice's write-beat buffer, from the RTL top bench
+# with a monitor bound into each port. Sign-off's bench may not reach inside
+# the design, so this runs apart from it.
+BEAT_BENCH := tb/model/dcr_model_pkg.sv tb/top/dcr_top_tb_pkg.sv tb/top/dcr_tb_axi_memory.sv tb/top/top_tb.sv \
+	tb/top/dcr_top_beat_monitor.sv
+BEAT_RUNS := workload backpressure,1 backpressure,2
+
+.PHONY: bench-beats
+bench-beats:
+	mkdir -p $(CHECKS)/beats
+	models=$$(python3 scripts/cell_models.py $(CHECKS)/cells) && \
+		printf '%s\n' +incdir+tb/top $$models $(sort $(SLICE_RTL) $(TOP_RTL)) $(BEAT_BENCH) > $(CHECKS)/beats/files.f
+	for run in $(BEAT_RUNS); do \
+		test=$${run%%,*}; seed=$${run#*,}; [ "$$seed" = "$$run" ] && seed=1; \
+		tools/sim_netlist.sh $(CHECKS)/beats/files.f top_tb +test=$$test +seed=$$seed > $(CHECKS)/beats/$$test.$$seed.log 2>&1 \
+			|| { tail -n 20 $(CHECKS)/beats/$$test.$$seed.log; exit 1; }; \
+		grep -q 'BENCH PASS' $(CHECKS)/beats/$$test.$$seed.log || { echo "$$test seed $$seed did not pass"; exit 1; }; \
+		grep '^write-beat buffer' $(CHECKS)/beats/$$test.$$seed.log | sed "s/^/$$test seed $$seed: /"; \
+	done
+
 # Each check must fail on its bad input
-check-cases:
+check-cases: $(TOP_FINAL) $(SLICE_FINAL)
 	! python3 scripts/cell_mix.py tests/cases/slvt_heavy.v --max-slvt-pct 28 --label bad_case
 	! python3 scripts/four_state.py slice tests/cases/four_state_unreset.v --work $(CHECKS)/cases
 	! python3 scripts/check_size.py slice tests/cases/size_over.v
@@ -186,6 +206,10 @@ check-cases:
 	! TOP_DEF=tests/cases/channels_wide.def SLICE_LEF=tests/cases/channels_slice.lef tools/pnr_script.sh scripts/check_channels.tcl
 	! python3 scripts/power_ratio.py --reports tests/cases/power_idle_clocks_on.json tests/cases/power_workload.json
 	! python3 scripts/ir_blocks.py tests/cases/ir_spine_over --block 'u_slice_*' --limit-pct 2.0
+	! python3 scripts/power_ratio.py --idle-dump-log tests/cases/power_idle_slice_clock.log
+	{ ! FLAT_MODE=func FLAT_TOP_SDC=tests/cases/flat_port_margin.sdc TOP_NETLIST=$(TOP_FINAL) TOP_SPEF=$(TOP_LAYOUT)/dcr_top.spef \
+		SLICE_NETLIST=$(SLICE_FINAL) SLICE_SPEF=$(SLICE_FINAL_SPEF) FLAT_REPORT=/dev/null PNR_THREADS=$(THREADS) \
+		tools/pnr_script.sh scripts/flat_timing.tcl; } | grep '^error setup slack of top ports'
 
 # Hand-off views
 # The top's netlist, parasitics and constraints come from its routed

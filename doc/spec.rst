@@ -453,19 +453,133 @@ The design is built at 8 lanes, which the tile interval (8 cycles) and
 latency (32 cycles) goals assume. At 4 lanes the unit would come to about
 250,000 cells, further from the planned 286,000 than at 8 (run R01).
 
-At 8 lanes the synthesized levels are larger than planned:
+At 8 lanes the synthesized levels are larger than the requirements'
+estimates. The slice keeps its plan of 64,000 cells, which its synthesis
+exceeds by 5%. The spine's plan is corrected to 64,000 cells from its
+synthesized units below. The estimates stay in the table because the
+requirements state them, and the whole unit's plan grows with the spine.
 
-==============  ========  ============  ==========================
-level           planned   synthesized   run
-==============  ========  ============  ==========================
-slice           64,000    67,116        R08
-spine           30,000    63,454        R11
-whole unit      286,000   331,918       four slices and the spine
-==============  ========  ============  ==========================
+==============  ============  =======  ============  ===================
+level           requirements  plan     synthesized   run
+==============  ============  =======  ============  ===================
+slice           64,000        64,000   67,277        R12
+spine           30,000        64,000   63,450        R12
+whole unit      286,000       320,000  332,558       R12, four slices
+                                                     and the spine
+==============  ============  =======  ============  ===================
 
-The spine's estimate left out its write-beat buffers (16 beats of 288 bits
-for each slice, about 18,400 flops), the link pipeline stages and the AXI4
-order queues, which the spine needs at full size.
+The project's own size check holds each level to 1.5 times its plan, the
+ratio that sign-off's size check applies to the locked cell ceilings.
+
+The spine's estimate of 30,000 cells counted a third of them as link
+pipeline flops and left out the write-beat buffers and burst header FIFOs,
+which the credit loop below sizes and which come to 33,395 cells. The
+corrected plan takes every unit at its count in R12 (63,450 cells) and
+rounds up. The spine's cells by unit, without the four slice instances:
+
+==================================  =======  =========
+unit (R12)                          cells    registers
+==================================  =======  =========
+write-beat buffers, four            28,600   19,096
+burst header FIFOs, four            4,795    3,032
+link stages, four slices            13,519   5,184
+AXI4 port 0                         3,501    1,453
+AXI4 port 1                         3,512    1,453
+AW order queues, two                343      100
+barrier queue                       3,324    1,343
+command checks                      2,573    824
+dealer and job sender               533      102
+register block                      2,441    542
+clocks and resets                   117      34
+logic shared between units          192      0
+total                               63,450   33,163
+==================================  =======  =========
+
+The top's netlist is flat. Its registers keep their RTL names and are
+counted by name, each clock gate goes with the registers that it clocks,
+and each logic cell goes with the unit whose registers feed it, or else
+with the unit whose registers it feeds. The last row holds the cells fed
+by several units or by ports alone. A synthesis of the same RTL with these
+units kept as modules (commit 09bf328) gives 64,186 cells, 1.2% more
+because logic no longer merges across their borders, and puts every unit
+of more than 400 cells within 13% of its count here (the order queues
+counted with their ports).
+
+Write-beat buffer depth
+'''''''''''''''''''''''
+
+Each slice's write-beat buffer in its port holds 16 beats, one for each
+beat credit (``OUT_CREDITS``). A credit goes round in 10 cycles when the
+port is free:
+
+=====================================================  ======
+step                                                   cycles
+=====================================================  ======
+burst start in the slice, credits taken                1
+slice output register                                  1
+link stages toward the spine                           2
+in the buffer until loaded into the W output stage     2
+port credit register                                   1
+link stages toward the slice                           2
+slice credit register, counter updated                 1
+total                                                  10
+=====================================================  ======
+
+A slice starts a burst only when it holds a credit for every beat. To
+follow the other slice's burst of ``LB`` beats with no idle cycle, a slice
+must start its next burst of ``L'`` beats five cycles before that burst's
+first beat is loaded. Of its previous burst of ``L`` beats, only
+``r = max(0, min(L, L + LB - 9))`` credits are back by then, so the buffer
+needs ``L + L' - r`` beats. The port's two-entry W output stage holds beats
+whose credits have already gone back, so it adds nothing. Bursts are 1 to 8
+beats (a tile) or 2 beats (color metadata):
+
+==========================  ===========================  =====
+bursts of this slice        burst of the other slice     depth
+==========================  ===========================  =====
+4 beats (the workload)      4 beats                      8
+8 beats                     8 beats                      9
+8 beats                     2 beats                      15
+8 beats                     1 beat                       16
+==========================  ===========================  =====
+
+So 16 beats cover the worst mix of two slices on a port, one writing 8-beat
+bursts while the other writes 1-beat bursts, and the workload alone needs
+8. A slice alone on its port with 8-beat bursts would need 17, and with 16
+it gets 8 cycles in 9.
+
+The most beats that each buffer held in a run of the top testbench, with a
+monitor bound into each port (``make bench-beats``, commit 09bf328):
+
+=================================  =======  =======  =======  =======
+run                                slice 0  slice 1  slice 2  slice 3
+=================================  =======  =======  =======  =======
+``workload``                       12       12       12       12
+``backpressure``, seeds 1 and 2    16       16       16       16
+``descriptors``, ``ranges``        16       16       16       16
+``reset_core``, seeds 1 and 2      16       16       16       16
+``large``                          13       12       14       14
+``errors``                         11       12       13       13
+``reset_cfg``, seed 1              9        11       13       11
+``reset_cfg``, seed 2              9        11       10       9
+``idle``                           0        0        0        0
+=================================  =======  =======  =======  =======
+
+A full buffer tells little about the depth that is needed. Under credits
+the buffer takes every beat that the slice holds a credit for, so it fills
+to 16 whenever the port falls behind the slices for long enough, and to 12
+on the workload, where the port carries 258 beats for every 256 slots.
+
+A trial on a copy of the RTL with the buffer and ``OUT_CREDITS`` both set
+to 12, 10 or 8 (the same bench on a copy of commit 09bf328) kept the
+workload at 31.752 pixels a cycle with no idle write cycle down to 8 beats,
+and on the workload each buffer held at most its depth less 4 beats. The
+runs with mixed burst lengths took longer (``descriptors`` 13,790 cycles at
+16 beats, 14,126 at 12, 14,688 at 10 and 15,686 at 8).
+
+The buffers are 28,600 of the spine's 63,450 cells. An 8-beat buffer would
+keep the workload's rate with roughly half of them, at that cost to mixed
+traffic. This is an area item for a later release, and the RTL keeps 16.
 
 Spine
 -----
@@ -566,3 +680,24 @@ The unit idles for most of a frame, so standard-cell idle power must stay
 within 15% of full-load power. The root gates stop each slice and its link
 stages when the slice has no job, and synthesis adds register-level clock
 gates.
+
+The ratio is measured on the routed netlists of both levels, not on the
+RTL. The top testbench runs on the final netlists of the top and the slices
+with the kit's cell models, and the power of each window is computed from
+that activity with the extracted parasitics at the typical corner:
+
+==============  ===============================================  ============
+window          bench run and span                               cycles
+==============  ===============================================  ============
+idle            ``test=idle``, from the end of reset and         3,096
+                descriptor writes to the end of the run, with
+                register reads every 700 cycles
+workload        ``test=workload``, the middle of the sustained   1,000
+                conversion run
+==============  ===============================================  ============
+
+The idle window counts only if every slice's root gate stays closed in it,
+so the window bench counts the rising edges at each slice's clock pin and
+the check fails on any. Power is standard-cell power alone (sequential,
+combinational and clock), because the SRAMs have only behavioural models
+and a typical-corner view. ``make check-power`` runs both windows.

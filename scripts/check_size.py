@@ -10,8 +10,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Planned cells from the requirements: a slice, and the spine's own logic
-PLANNED = {"slice": 64000, "top": 30000}
+# Planned cells of a slice and of the spine's own logic. The spine's plan is
+# corrected from its synthesized units at 8 lanes (the specification, Sizing
+# parameter), and the requirements' estimate is printed beside it.
+PLANNED = {"slice": 64000, "top": 64000}
+ESTIMATE = {"slice": 64000, "top": 30000}
 MARGIN = 1.5
 MACROS = {"fakeram7_64x256", "fakeram7_256x32", "fakeram_256x64"}
 PARTITIONS = {"top": {"dcr_slice"}, "slice": set()}
@@ -86,6 +89,7 @@ def main():
     print(f"partitions {totals['partitions']}")
     print(f"physical {totals['physical']}")
     print(f"planned {PLANNED[args.level]}")
+    print(f"requirements_estimate {ESTIMATE[args.level]}")
     print(f"limit {limit}")
     print(f"ratio_to_planned {totals['cells'] / PLANNED[args.level]:.3f}")
     print(f"locked_cells {locked}")

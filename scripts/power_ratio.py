@@ -66,6 +66,25 @@ def standard_power(report):
     return total - macros, float(groups["Macro"]["total"])
 
 
+def slice_clock_edges(text):
+    """Rising edges at each slice's clock pin in the window, from the dump log."""
+    lines = [line for line in text.splitlines() if line.startswith("POWER SLICE CLOCK EDGES")]
+    if len(lines) != 1:
+        raise Failure(f"{len(lines)} lines of slice clock edges in the dump log, expected one")
+    fields = lines[0].split()[4:]
+    if len(fields) != 8 or fields[0::2] != ["sw", "nw", "se", "ne"]:
+        raise Failure(f"unparsed line: {lines[0]}")
+    return {name: int(count) for name, count in zip(fields[0::2], fields[1::2])}
+
+
+def check_idle_clocks(edges):
+    """The idle window counts only if every slice's root gate stays closed in it."""
+    open_gates = [name for name, count in edges.items() if count]
+    if open_gates:
+        raise Failure("slice clock running in the idle window: " + ", ".join(
+            f"{name} {edges[name]} edges" for name in open_gates))
+
+
 def parasitics_kind(path):
     with open(path) as handle:
         first = handle.readline()
@@ -106,6 +125,10 @@ def measure(test, args, work, files):
                work / f"{test}_dump.log", args.timeout)
     if "POWER WINDOW" not in text or "BENCH PASS" not in text or not vcd.is_file():
         raise Failure(f"the {test} dump did not finish, log {work / f'{test}_dump.log'}")
+    edges = slice_clock_edges(text)
+    print(f"{test}.slice_clock_edges " + " ".join(f"{name}={count}" for name, count in edges.items()))
+    if test == "idle":
+        check_idle_clocks(edges)
 
     report = work / f"{test}.json"
     environment = dict(os.environ, TOP_NETLIST=str(args.top_netlist), TOP_SPEF=str(args.top_spef),
@@ -134,7 +157,20 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/power")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--keep-dumps", action="store_true")
+    parser.add_argument("--idle-dump-log", type=Path, help="judge only the slice clocks of an idle dump log")
     args = parser.parse_args()
+
+    if args.idle_dump_log:
+        try:
+            edges = slice_clock_edges(args.idle_dump_log.read_text())
+            print("idle.slice_clock_edges " + " ".join(f"{name}={count}" for name, count in edges.items()))
+            check_idle_clocks(edges)
+        except (Failure, OSError) as error:
+            print(f"error {error}")
+            print("FAIL")
+            return 1
+        print("PASS")
+        return 0
 
     try:
         if args.reports:
