@@ -197,6 +197,14 @@ bench-beats:
 		grep '^write-beat buffer' $(CHECKS)/beats/$$test.$$seed.log | sed "s/^/$$test seed $$seed: /"; \
 	done
 
+# Register block port across the release of cfg_rst_n, whose two
+# synchronizers can release one cycle apart. The same proof on the block as
+# it was before the fix must fail.
+.PHONY: formal-regs
+formal-regs:
+	mkdir -p $(BUILD)/formal/regs_reset
+	cd formal/regs_reset && sby -f -j 4 --prefix $(abspath $(BUILD))/formal/regs_reset/regs_reset regs_reset.sby
+
 # Each check must fail on its bad input
 check-cases: $(TOP_FINAL) $(SLICE_FINAL)
 	! python3 scripts/cell_mix.py tests/cases/slvt_heavy.v --max-slvt-pct 28 --label bad_case

@@ -49,6 +49,9 @@ step top-gate make ci-top-gate
 step top-early make ci-top-early
 step top-channels make check-channels
 
+# Register block across reset release, proved
+step regs-formal make formal-regs
+
 # Own checks on their bad inputs
 step check-cases make check-cases
 

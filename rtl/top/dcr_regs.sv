@@ -1,9 +1,10 @@
 // AXI4-Lite register block on cfg_clk: four surface descriptors and the
 // status and counter registers. A write is taken when AW and W are both
 // valid, with both readies raised together for one cycle in the cycle after,
-// and a read whenever no read response is pending. Each has one response
-// outstanding at most, in the cycle after it is taken. The ready and valid
-// outputs are gated by a reset synchronizer copy of their own, rst_n_gate.
+// and a read whenever no read response is pending once the block is out of
+// reset. Each has one response outstanding at most, in the cycle after it is
+// taken. The ready and valid outputs are gated by a reset synchronizer copy
+// of their own, rst_n_gate.
 
 module dcr_regs (
   input  logic             clk,
@@ -66,9 +67,9 @@ module dcr_regs (
   logic             write;
   logic             read;
 
-  // handshakes
-  assign write = write_ready_q && s_axil_awvalid && s_axil_wvalid;
-  assign read = s_axil_arvalid && !rvalid_q;
+  // handshakes, taken exactly as the port shows them
+  assign write = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
+  assign read = s_axil_arready && s_axil_arvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,7 +100,10 @@ module dcr_regs (
   assign s_axil_wready = write_ready_q && rst_n_gate;
   assign s_axil_bvalid = bvalid_q && rst_n_gate;
   assign s_axil_bresp = 2'b00;
-  assign s_axil_arready = read_ready_q && rst_n_gate;
+  // The block's reset and the gate come from two synchronizers of
+  // cfg_rst_n, which can release one cycle apart. A read is offered only
+  // once both have released, so none is taken while the block is in reset.
+  assign s_axil_arready = read_ready_q && ready_q && rst_n_gate;
   assign s_axil_rvalid = rvalid_q && rst_n_gate;
   assign s_axil_rresp = 2'b00;
   assign s_axil_rdata = rdata_q;
