@@ -170,12 +170,14 @@ check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(SLICE_FINAL)
 
 check-power: $(FLAT_TOP_NETLIST) $(SLICE_FINAL)
 	python3 scripts/power_ratio.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
-		--slice-netlist $(SLICE_FINAL) --slice-spef $(SLICE_FINAL_SPEF) --work $(CHECKS)/power
+		--slice-netlist $(SLICE_FINAL) --slice-spef $(SLICE_FINAL_SPEF) --work $(CHECKS)/power --keep-dumps
 
-# Drop of the top's own grid, from the node voltages of the top's sign-off
-# run, without the one node at which that run draws each slice's current
-check-ir:
-	python3 scripts/ir_blocks.py $(BUILD)/signoff/dcr_top/ir --block 'u_slice_*' --limit-pct 2.0
+# Drop through both levels: the top's grid with each slice's current spread
+# over its power pins, plus the slice's own drop from its sign-off run, and
+# the top's own nodes. The spine's activity is the workload window of
+# check-power.
+check-ir: $(TOP_FINAL)
+	python3 scripts/ir_check.py --top-spef $(TOP_LAYOUT)/dcr_top.spef --power-vcd $(CHECKS)/power/workload.vcd --work $(CHECKS)/ir
 
 # Most beats held in each slice's write-beat buffer, from the RTL top bench
 # with a monitor bound into each port. Sign-off's bench may not reach inside
@@ -213,7 +215,8 @@ check-cases: $(TOP_FINAL) $(SLICE_FINAL)
 	! python3 scripts/scan_shift.py slice tests/cases/scan_gate_unjoined.v --work $(CHECKS)/cases
 	! TOP_DEF=tests/cases/channels_wide.def SLICE_LEF=tests/cases/channels_slice.lef tools/pnr_script.sh scripts/check_channels.tcl
 	! python3 scripts/power_ratio.py --reports tests/cases/power_idle_clocks_on.json tests/cases/power_workload.json
-	! python3 scripts/ir_blocks.py tests/cases/ir_spine_over --block 'u_slice_*' --limit-pct 2.0
+	! python3 scripts/ir_check.py --voltages tests/cases/ir_slice_over --slice-ir tests/cases/ir_slice_over/slice
+	! python3 scripts/ir_check.py --voltages tests/cases/ir_top_over --slice-ir tests/cases/ir_top_over/slice
 	! python3 scripts/power_ratio.py --idle-dump-log tests/cases/power_idle_slice_clock.log
 	{ ! FLAT_MODE=func FLAT_TOP_SDC=tests/cases/flat_port_margin.sdc TOP_NETLIST=$(TOP_FINAL) TOP_SPEF=$(TOP_LAYOUT)/dcr_top.spef \
 		SLICE_NETLIST=$(SLICE_FINAL) SLICE_SPEF=$(SLICE_FINAL_SPEF) FLAT_REPORT=/dev/null PNR_THREADS=$(THREADS) \

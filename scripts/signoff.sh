@@ -28,7 +28,8 @@ step slice-signoff signoff run signoff/dcr_slice.toml ${SIGNOFF_FLAGS:-}
 step top-layout make layout-top
 
 # The top's sign-off runs beside the own checks, which only read the
-# layouts. The grid drop check reads that sign-off's node voltages.
+# layouts and the slice's sign-off. The drop check takes the spine's
+# activity from the idle-power check's workload window.
 mkdir -p build/signoff
 signoff run signoff/dcr_top.toml ${SIGNOFF_FLAGS:-} > build/signoff/dcr_top.log 2>&1 &
 top_signoff=$!
@@ -41,6 +42,7 @@ step channels make check-channels
 step flat-timing make check-flat
 step idle-power make check-power
 step floorplan make slice-check
+step ir-drop make check-ir
 
 echo "=== top-signoff"
 if wait $top_signoff; then
@@ -52,7 +54,6 @@ else
     echo "=== top-signoff: FAIL"
 fi
 cat build/signoff/dcr_top.log
-step top-grid-drop make check-ir
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
