@@ -217,32 +217,16 @@ check-cases: $(TOP_FINAL) $(SLICE_FINAL)
 	! python3 scripts/power_ratio.py --reports tests/cases/power_idle_clocks_on.json tests/cases/power_workload.json
 	! python3 scripts/ir_check.py --voltages tests/cases/ir_slice_over --slice-ir tests/cases/ir_slice_over/slice
 	! python3 scripts/ir_check.py --voltages tests/cases/ir_top_over --slice-ir tests/cases/ir_top_over/slice
+	! python3 scripts/handoff_timing.py --signoff tests/cases/handoff_timing_off --slacks slow=tests/cases/handoff_timing_off.tsv --report $(CHECKS)/cases/handoff_timing.txt
+	mkdir -p $(CHECKS)/cases && $(KLAYOUT_PYTHON) tests/cases/handoff_outline.py $(CHECKS)/cases/handoff_outline.gds && ! $(KLAYOUT_PYTHON) scripts/handoff_gds.py $(CHECKS)/cases/handoff_outline.gds tests/cases/handoff_outline.lef
+	! python3 scripts/handoff_budgets.py signoff/dcr_slice.toml tests/cases/handoff_budget_off.lef func=tests/cases/handoff_budget_off.sdc
 	! python3 scripts/power_ratio.py --idle-dump-log tests/cases/power_idle_slice_clock.log
 	{ ! FLAT_MODE=func FLAT_TOP_SDC=tests/cases/flat_port_margin.sdc TOP_NETLIST=$(TOP_FINAL) TOP_SPEF=$(TOP_LAYOUT)/dcr_top.spef \
 		SLICE_NETLIST=$(SLICE_FINAL) SLICE_SPEF=$(SLICE_FINAL_SPEF) FLAT_REPORT=/dev/null PNR_THREADS=$(THREADS) \
 		tools/pnr_script.sh scripts/flat_timing.tcl; } | grep '^error setup slack of top ports'
 
 # Hand-off views
-# The top's netlist, parasitics and constraints come from its routed
-# database; the slice's from its own final stage.
-HANDOFF := $(BUILD)/handoff
-
-$(TOP_LAYOUT)/final.hash: $(TOP_LAYOUT)/7_eco.odb FORCE
-	@$(call stamp,$(TOP_LAYOUT)/7_eco.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC),final)
-
-$(TOP_LAYOUT)/dcr_top.spef: $(TOP_FINAL)
-
-$(TOP_FINAL): $(TOP_LAYOUT)/final.hash
-	$(top_env) TOP_THREADS=$(THREADS) PNR_THREADS=$(THREADS) tools/pnr_script.sh flow/top/final.tcl > $(TOP_LAYOUT)/final.log 2>&1 \
-		|| { tail -n 20 $(TOP_LAYOUT)/final.log; exit 1; }
-
-.PHONY: handoff
-handoff: layout-slice layout-top $(TOP_FINAL)
-	mkdir -p $(HANDOFF)
-	cp $(TOP_LAYOUT)/dcr_top.gds $(TOP_LAYOUT)/dcr_top.v $(TOP_LAYOUT)/dcr_top_pg.v $(TOP_LAYOUT)/dcr_top.spef $(TOP_LAYOUT)/dcr_top.sdc $(HANDOFF)/
-	cp $(SLICE_LAYOUT)/dcr_slice.gds $(SLICE_LAYOUT)/dcr_slice.lef $(SLICE_LAYOUT)/dcr_slice_slow.lib $(SLICE_LAYOUT)/dcr_slice_typical.lib $(SLICE_LAYOUT)/dcr_slice_fast.lib \
-		$(SLICE_LAYOUT)/dcr_slice.v $(SLICE_LAYOUT)/dcr_slice.spef $(SLICE_LAYOUT)/dcr_slice.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+-include flow/handoff.mk
 
 # Equivalence of the slice's final netlist, scan held off, with its RTL
 .PHONY: equiv-slice-final
