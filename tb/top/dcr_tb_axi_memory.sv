@@ -381,8 +381,11 @@ module dcr_tb_axi_memory
             candidates.push_back(index);
         end
         // With a pause period, responses are held for the first three
-        // quarters of each period and then leave back to back.
+        // quarters of each period and then leave back to back. A hold keeps
+        // them all until the test lets them go.
         if (settings.b_pause_period != 0 && cycle % settings.b_pause_period < settings.b_pause_period * 3 / 4)
+          candidates.delete();
+        if (settings.b_hold)
           candidates.delete();
         if (candidates.size() > 0 && chance(settings.b_valid_percent, stream)) begin
           int pick;
@@ -406,6 +409,7 @@ module dcr_tb_axi_memory
     read_burst_open[port] = r_burst_open || r_presenting;
     write_burst_open[port] = w_beats_in_burst != 0;
     port_transactions[port] = reads.size() + addresses.size() + responses.size() + beat_data.size();
+    responses_waiting[port] = responses.size();
     if (port == 0)
       idle_history0.push_back(idle_write_cycles);
     else

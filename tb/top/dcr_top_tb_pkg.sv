@@ -134,18 +134,20 @@ package dcr_top_tb_pkg;
     int unsigned r_valid_percent;
     int unsigned b_valid_percent;
     int unsigned b_pause_period;
+    bit b_hold;
     bit interleave;
   } memory_settings_t;
 
   memory_settings_t settings = '{
     read_latency: 20, read_jitter: 0, write_latency: 10, write_jitter: 0,
     aw_ready_percent: 100, w_ready_percent: 100, ar_ready_percent: 100,
-    r_valid_percent: 100, b_valid_percent: 100, b_pause_period: 0, interleave: 0};
+    r_valid_percent: 100, b_valid_percent: 100, b_pause_period: 0, b_hold: 0, interleave: 0};
 
   // Port activity, for the reset test and for end-of-test checks
   bit read_burst_open [2];
   bit write_burst_open [2];
   int unsigned port_transactions [2];
+  int unsigned responses_waiting [2];
 
   // Address holds and slice turns, indexed by channel, port and slice
 

@@ -1006,12 +1006,27 @@ module top_tb;
     end_test();
   endtask
 
+  // Write responses stay in the memory until this many wait on port 0, and
+  // 40 cycles later they leave back to back.
+  task automatic hold_responses(int unsigned count);
+    longint start;
+    settings.b_hold = 1;
+    start = cycle;
+    while (responses_waiting[0] < count && cycle < start + 20_000)
+      @(negedge clk);
+    if (responses_waiting[0] < count)
+      fail($sformatf("only %0d of %0d write responses were held on port 0", responses_waiting[0], count));
+    wait_cycles(40);
+    settings.b_hold = 0;
+  endtask
+
   // Command faults and error responses
 
   task automatic test_errors();
     surface_t surface;
     surface_t other;
     surface_t top;
+    surface_t held;
     longint unsigned tile;
 
     settings.read_latency = 30;
@@ -1103,6 +1118,44 @@ module top_tb;
       push_command(0, 3328 + 64 * s, 64);
     wait_all_done();
     settings.b_pause_period = 0;
+
+    // Slice 0's write responses held behind one tile and then sent back to
+    // back, while five dropped tiles and a window of skipped groups retire
+    // one a cycle ahead of them: 33 responses wait in the slice, and the
+    // tile writes that failed must still leave their strobes low. After
+    // rst_n, the 16 responses of a first barrier pass through the slice's
+    // response queue, so that the held ones fill it from entry 15 on.
+    assert_rst();
+    wait_cycles(20);
+    release_rst();
+    wait_cycles(8);
+    held = make_surface(6);
+    read_error.delete();
+    write_error.delete();
+    stimulus::preset_code(held.depth_base, 8255, 4'd0);
+    for (longint unsigned group = 129; group < 132; group++)
+      read_error[beat_address_t'((held.depth_base + 40'(32 * group)) >> 5)] = 1;
+    for (longint unsigned t = 8448; t < 8464; t++)
+      stimulus::preset_code(held.depth_base, t, 4'd0);
+    program_descriptor(1, held);
+    push_command(1, 8255, 209);
+    hold_responses(17);
+    wait_all_done();
+
+    stimulus::preset_code(held.depth_base, 58, 4'd0);
+    for (longint unsigned t = 59; t < 64; t++) begin
+      stimulus::preset_code(held.depth_base, t, 4'd1);
+      read_error[tile_address(held, t) >> 5] = 1;
+    end
+    for (longint unsigned group = 1; group < 124; group++)
+      read_error[beat_address_t'((held.depth_base + 40'(32 * group)) >> 5)] = 1;
+    for (longint unsigned t = 7936; t < 8000; t++)
+      stimulus::preset_code(held.depth_base, t, 4'd0);
+    for (longint unsigned t = 7937; t < 7943; t++)
+      write_error[tile_address(held, t) >> 5] = 1;
+    push_command(1, 58, 7942);
+    hold_responses(28);
+    wait_all_done();
 
     // a clean barrier carries no stale error
     read_error.delete();
