@@ -249,3 +249,122 @@ Second review
      - top ``test=reset_core``: ``cfg_clk`` period checked by assertion
        during ``rst_n`` alone, with register traffic.
      - passes: top ``test=reset_core``, two seeds
+
+Closure review
+--------------
+
+After run R12 the open items, the flat timing and the hand-off were read
+again against the requirements. Each row keeps the case that showed the
+fault, the fix, and the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - C1
+     - The pending list held the locked cell ceilings (128,000 and 60,000)
+       as a misstatement of the requirements' 64,000 and 30,000. They are
+       ceilings on the synthesized size, set at twice each estimate because
+       synthesis settings alone move a count by half, and the requirements'
+       counts are estimates.
+     - low
+     - The row is removed and the README says what the locked figure is.
+       The locked files now also bound the die area, and are copied in
+       unchanged.
+     - lock and goals checks on the R12 layouts (R13): slice 31,778 of
+       31,800 um2, top 204,444 of 204,500 um2
+     - passes, R13
+   * - C2
+     - The spine synthesized to 63,450 cells against a plan of 30,000, and
+       the own size check failed. The plan left out the write-beat buffers
+       and burst header FIFOs (33,395 cells).
+     - medium
+     - The specification gives the spine's cells by unit and corrects its
+       plan to 64,000. It derives the write-beat buffer depth from the
+       credit loop: 16 beats cover one slice writing 8-beat bursts behind
+       the other's 1-beat bursts, and the workload needs 8. An 8-beat buffer
+       is an area item for a later release.
+     - own size check; ``make bench-beats`` (12 beats on the workload, 16
+       under back-pressure)
+     - passes, R14: spine 63,782 and slice 67,277 cells, each within
+       96,000
+   * - C3
+     - The top's drop stand-in read only the top's own nodes, so nothing
+       held the requirements' 3% a rail through both levels.
+     - medium
+     - ``make check-ir`` runs its own static analysis of the top with each
+       slice's current spread over its power pins, adds the slice's own
+       worst drop from its sign-off run, and holds the sum to 3% and the
+       top's own nodes to 2%.
+     - ``make check-ir``, and its bad case in ``tests/cases``
+     - passes, R14: at most 1.38% (VDD) and 1.73% (VSS) through both
+       levels, 1.74% and 1.56% at the top's own nodes
+   * - C4
+     - Flat timing read up to -49.3 ps setup and -13.6 ps hold on the top's
+       own port paths (R10), because it took the mean clock arrival over
+       both levels' registers, read before the parasitics, as the ports'
+       reference.
+     - medium
+     - The flat script times top ports against the mean arrival at the
+       top's own registers, as the top's sign-off does, reads the
+       parasitics first, and fails on any negative figure of any class of
+       path in either mode.
+     - ``make check-flat``; on the R12 layouts top ports read +5.5 ps
+       setup where the old reference gave -39.5 ps
+     - passes, R14: +4.8 ps setup and +7.2 ps hold over every path in
+       func, top ports +7.5 and +7.2 ps
+   * - C5
+     - Four mutants survived with no test (slice 103, top 12, 25 and 96).
+       The register block fix redrew the top's set: R12's 12 is now 11, and
+       17 (the dealer's running_q stuck at 1 in its done match) is new.
+     - low
+     - Top 96: ``test=errors`` fills slice 0's write-response queue to 33
+       entries and checks the failed tiles' strobes. Slice 103: a proof
+       that the packing pass never reads a staging record where the mutant
+       differs. Top 11, 17 and 25: no test reaches them and no proof was
+       finished.
+     - top mutant run on ca9cc7d (96 caught); ``formal/mutant_slice_103``
+       (inductive invariant of 18,553 clauses)
+     - 96 caught and 103 proved after the release commit; 11, 17 and 25
+       open (listed)
+   * - C6
+     - The hand-off had no top-level abstract or timing views, no power
+       report and no read-back of any view, so the unit could not be placed
+       as one hard macro.
+     - high
+     - ``make handoff`` writes the top's LEF, one Liberty view a corner
+       (each in a session with that corner alone), netlists with and
+       without supplies, parasitics, constraints of both modes, the
+       slice's views, the budget report and a power report, and reads them
+       back with the timer and KLayout.
+     - ``make handoff``
+     - partly: every view built, both GDS and the slice's constraints
+       read back clean in R14; the top's Liberty views differ from
+       sign-off by more than 5 ps on some port groups (listed)
+   * - C7
+     - The south band under the slices holds no cells in the R12 placement
+       picture, about 13,900 um2 or 6.8% of the die.
+     - low
+     - None in this release. The top's outline goal is a ceiling, so a
+       later release can take a smaller die with another outline.
+     - placement picture of the top
+     - open
+   * - C8
+     - The register block's reset and its port gate come from two
+       synchronizers of ``cfg_rst_n``, which can release one ``cfg_clk``
+       cycle apart. Gate first, ``arready`` showed high while the block was
+       in reset and the read was lost. Block first, the block took a read
+       that the port had not shown, answered it, and then took it again.
+     - high
+     - The block takes AR, AW and W exactly as its port shows them, and
+       ``arready`` also waits for the block to leave reset.
+     - ``make formal-regs``: k-induction at depth 8 proves the port, and
+       the same check fails on the block before the fix in either release
+       order
+     - passes, ``make formal-regs`` at 0afc14a

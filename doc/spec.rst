@@ -462,9 +462,9 @@ requirements state them, and the whole unit's plan grows with the spine.
 ==============  ============  =======  ============  ===================
 level           requirements  plan     synthesized   run
 ==============  ============  =======  ============  ===================
-slice           64,000        64,000   67,277        R12
-spine           30,000        64,000   63,450        R12
-whole unit      286,000       320,000  332,558       R12, four slices
+slice           64,000        64,000   67,277        R14
+spine           30,000        64,000   63,782        R14
+whole unit      286,000       320,000  332,890       R14, four slices
                                                      and the spine
 ==============  ============  =======  ============  ===================
 
@@ -475,7 +475,9 @@ The spine's estimate of 30,000 cells counted a third of them as link
 pipeline flops and left out the write-beat buffers and burst header FIFOs,
 which the credit loop below sizes and which come to 33,395 cells. The
 corrected plan takes every unit at its count in R12 (63,450 cells) and
-rounds up. The spine's cells by unit, without the four slice instances:
+rounds up. R14 has 332 cells more, after the register block's handshakes
+were changed for reset release. The spine's cells by unit in R12, without
+the four slice instances:
 
 ==================================  =======  =========
 unit (R12)                          cells    registers

@@ -139,3 +139,24 @@ every layout figure before routing rests on estimated parasitics.
      - 0
      - 0 (sign-off drc, both levels)
      - slice 62.4%, die 441.8 x 462.8 um
+   * - R13
+     - both
+     - 09bf328
+     - lock and goals checks on the layouts of R12
+     -
+     -
+     -
+     -
+     -
+     - slice 31,778 um2, top 204,444 um2
+   * - R14
+     - both
+     - 3400bdd
+     - release: make signoff and make handoff on a clean checkout, both
+       whole sign-off runs, then both under the release bars
+     - +8.5 slice, +7.7 top (sign-off)
+     - 0
+     - +7.5 slice, +5.4 top (sign-off)
+     - 0
+     - 0 (sign-off drc, both levels)
+     - slice 62.4%, die 441.8 x 462.8 um
