@@ -162,8 +162,10 @@ about 1.7 W/mm2 (an estimate until the slices' power is known) that is
 6 mA at 0.7 V. M9 at 0.4 ohm a square, with 1.6 um straps every 10 um, is a
 sheet of 2.5 ohm a square for one rail, and the drop from a 16 um pad to the
 edge of its cell is about I R ln(a / 2r) / 2 pi = 2.7 mV (0.4%). M8 halves
-that, and M7 and the vias add their share. The drop has not been run yet,
-since it needs the workload's power.
+that, and M7 and the vias add their share. With the workload's power, the
+top's own nodes read 1.74% (VDD) and 1.56% (VSS), and from a bump to a
+slice's pins plus the slice's own drop at most 1.38% and 1.73% (R14,
+``make check-ir``).
 
 Clock
 -----
@@ -338,13 +340,18 @@ sign-off passed 28 checks: slack (42 of 42 items, +6.3 ps of setup and
 drop stays open, at 2.76% on the node where the analysis draws a slice's
 whole current and 1.56% at every other node of the top.
 
+Run R14, the release, rebuilt the top after the register block's change
+for reset release (Design review, C8). Its sign-off again passed 28
+checks with only the drop open, with +7.7 ps of setup and +5.4 ps of hold,
+and the project's drop check through both levels passes (Drop share).
+
 .. image:: pictures/top_placed.png
    :width: 45%
 
 .. image:: pictures/top_routed.png
    :width: 45%
 
-The pictures come from run R11: ``top_floorplan.png`` from its
+The pictures come from run R14: ``top_floorplan.png`` from its
 grid stage, ``top_placed.png`` after placement, ``top_global_route.png``
 after global route and ``top_routed.png`` after detailed route, drawn by
 ``make top-pictures``.
