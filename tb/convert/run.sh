@@ -1,5 +1,5 @@
 #!/bin/sh
-# Converter unit testbench: ./run.sh [verilator|poppy] [seed]
+# Converter unit testbench: ./run.sh [verilator|project] [seed]
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -16,9 +16,9 @@ case $simulator in
       || { tail -30 "$build/verilator.log"; exit 1; }
     "$build/obj/Vconvert_tb" +seed=$seed | tee "$build/run.log"
     ;;
-  poppy)
+  project)
     cd "$build"
-    poppy sim -f "$build/files.f" --top convert_tb --seed "$seed" +seed=$seed | tee "$build/run.log"
+    "$root/tools/sim_netlist.sh" "$build/files.f" convert_tb +seed=$seed | tee "$build/run.log"
     ;;
   *)
     echo "unknown simulator $simulator"
