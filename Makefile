@@ -207,6 +207,13 @@ formal-regs:
 	mkdir -p $(BUILD)/formal/regs_reset
 	cd formal/regs_reset && sby -f -j 4 --prefix $(abspath $(BUILD))/formal/regs_reset/regs_reset regs_reset.sby
 
+# Top mutant 17 against the design at the dealer's outputs. The slice 103
+# proof takes about 40 minutes and runs by hand (formal/mutant_slice_103).
+.PHONY: formal-mutants
+formal-mutants:
+	mkdir -p $(BUILD)/formal/mutant_top_17
+	cd formal/mutant_top_17 && sby -f --prefix $(abspath $(BUILD))/formal/mutant_top_17/mutant_top_17 mutant_top_17.sby
+
 # Each check must fail on its bad input
 check-cases: $(TOP_FINAL) $(SLICE_FINAL)
 	! python3 scripts/cell_mix.py tests/cases/slvt_heavy.v --max-slvt-pct 28 --label bad_case

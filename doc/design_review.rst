@@ -327,11 +327,13 @@ fault, the fix, and the test or run that shows it.
      - Top 96: ``test=errors`` fills slice 0's write-response queue to 33
        entries and checks the failed tiles' strobes. Slice 103: a proof
        that the packing pass never reads a staging record where the mutant
-       differs. Top 11, 17 and 25: no test reaches them and no proof was
-       finished.
-     - top mutant run on ca9cc7d (96 caught); ``formal/mutant_slice_103``
-       (inductive invariant of 18,553 clauses)
-     - 96 caught and 103 proved after the release commit; 11, 17 and 25
+       differs. Top 11 and 25: no test reaches them and no proof was
+       finished. Top 17: a proof that the mutant's dealer equals the
+       design's at every output, also without the slices' done protocol.
+     - top mutant run on 667e13e (96 caught); ``formal/mutant_slice_103``
+       (inductive invariant of 18,553 clauses); ``make formal-mutants``
+       (top 17, k-induction)
+     - 96 caught, 103 and 17 proved after the release commit; 11 and 25
        open (listed)
    * - C6
      - The hand-off had no top-level abstract or timing views, no power

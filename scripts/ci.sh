@@ -51,6 +51,7 @@ step top-channels make check-channels
 
 # Register block across reset release, proved
 step regs-formal make formal-regs
+step mutant-proofs make formal-mutants
 
 # Own checks on their bad inputs
 step check-cases make check-cases
