@@ -48,7 +48,9 @@ because sign-off's analysis draws each slice's whole current at one node::
 The mutant check's survivors at the top are 11, 17, 25 and 96 of the new
 draw (the RTL change redrew it). Top 96 is caught by the test added after
 the release commit (ca9cc7d): a function-only sign-off run of commit
-667e13e passes the mutant bars with 11, 17 and 25 left. The drc check drew
+667e13e passes the mutant bars with 11, 17 and 25 left. Top 17 was then
+proved equal to the design at every output of the dealer
+(``formal/mutant_top_17``). The drc check drew
 423 of the top's 2,115 windows and 68 of the slice's 336, and the windows
 it did not draw were not checked. ``make signoff`` took 150 minutes and
 passed all 13 of its steps.
