@@ -19,7 +19,7 @@ setup / hold, sign-off          +8.45 / +7.50 ps   +7.74 / +5.39 ps
 router violations               0                  0
 sign-off verdict                SIGNOFF PASS       SIGNOFF OPEN (ir)
 checks passed                   28                 28
-under the release bars          SIGNOFF PASS (29)  see below
+under the release bars          SIGNOFF PASS (29)  SIGNOFF FAIL (ir)
 power at TT, sign-off           65.8 mW            306.9 mW, slices in
 ==============================  =================  ==================
 
@@ -29,6 +29,17 @@ of ``runs/signoff.csv``)::
 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS dcr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the top's run ends in SIGNOFF FAIL on the drop
+alone, the ``tool:`` item that the pending list holds open. Every other
+check passes, 29 in all, the record check among them::
+
+    FAIL  ir           0 of 2 items passed, 3101 s
+          fail drop/VDD: 2.7563 % (at most 2), 19.3 mV at u_slice_nw (80.541, 356.193)
+          fail drop/VSS: 2.6009 % (at most 2), 18.2 mV at u_slice_ne (361.233, 355.809)
+    PASS  drc          3 of 3 items passed, 8419 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF FAIL dcr_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 The slice's run in ``make signoff`` ended in SIGNOFF PASS with every check
 that applies to it passing (the mutant check's one survivor, 103, is now
@@ -163,10 +174,8 @@ What was not run or not met
   top's sign-off and ended without a verdict, when the machine ran out of
   memory (about 43 GB in use a minute before). It was run again after
   ``make signoff``, on the same build.
-- The top's run under the release bars was started after the slice's, at
-  03:03, and had not ended when this record was written. Its verdict cannot
-  be PASS while the pending list holds the ``tool:`` rows of the drop,
-  because the release bars fail every open item.
+- The top cannot pass the release bars while the pending list holds the
+  ``tool:`` rows of the drop, because those bars fail every open item.
 - The drc check draws windows, and the windows it did not draw were not
   checked.
 - ``make handoff`` fails its timing read-back (listed above). Every view

@@ -153,7 +153,7 @@ every layout figure before routing rests on estimated parasitics.
      - both
      - 3400bdd
      - release: make signoff and make handoff on a clean checkout, both
-       whole sign-off runs, then each under the release bars (slice SIGNOFF PASS)
+       whole sign-off runs, then each under the release bars (slice SIGNOFF PASS, top SIGNOFF FAIL on the open drop row)
      - +8.5 slice, +7.7 top (sign-off)
      - 0
      - +7.5 slice, +5.4 top (sign-off)
