@@ -20,24 +20,62 @@ $(TOP_FINAL): $(TOP_LAYOUT)/final.hash
 		|| { tail -n 20 $(TOP_LAYOUT)/final.log; exit 1; }
 
 # Top's abstract
-# One timing view a corner, each in a session of its own with the slice's
-# view of that corner, and the clock pin latency beside it. The slow
-# session also writes the LEF and the shift-mode SDC.
-$(TOP_LAYOUT)/abstract_%.hash: $(TOP_LAYOUT)/7_eco.odb $(TOP_LAYOUT)/dcr_top.spef $(SLICE_LAYOUT)/dcr_slice_%.lib FORCE
-	@$(call stamp,flow/common/platform.tcl flow/top/abstract.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(filter-out FORCE,$^),abstract $*)
+# One timing view a mode and corner, each in a session of its own with the
+# slice's view of that corner, timed on sign-off's parasitics. The slow
+# functional session also writes the LEF, the slow shift session the
+# shift-mode SDC.
+SIGNOFF_TOP := $(BUILD)/signoff/dcr_top
+HANDOFF_MODES := func shift
+HANDOFF_STEMS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+stem_mode = $(word 1,$(subst _, ,$(1)))
+stem_corner = $(word 2,$(subst _, ,$(1)))
+OPENROAD ?= openroad
 
-$(TOP_LAYOUT)/dcr_top_%.lib $(TOP_LAYOUT)/dcr_top_%.latency: $(TOP_LAYOUT)/abstract_%.hash
-	$(top_env) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) ABSTRACT_CORNER=$* SLICE_LIB=$(SLICE_LAYOUT)/dcr_slice_$*.lib \
+$(SIGNOFF_TOP)/parasitics/%.spef:
+	@echo "$@ is missing: make handoff reads the top's sign-off run, so make signoff-top comes first"; exit 1
+
+$(SIGNOFF_TOP)/layout/final.odb:
+	@echo "$@ is missing: make handoff reads the top's sign-off run, so make signoff-top comes first"; exit 1
+
+$(TOP_LAYOUT)/abstract_%.hash: $(TOP_LAYOUT)/7_eco.odb FORCE
+	@$(call stamp,flow/common/platform.tcl flow/top/abstract.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_LAYOUT)/7_eco.odb \
+		$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(call stem_corner,$*)).spef \
+		$(SLICE_LAYOUT)/dcr_slice_$(call stem_corner,$*).lib,abstract $*)
+
+$(TOP_LAYOUT)/dcr_top_%.lib: $(TOP_LAYOUT)/abstract_%.hash
+	$(top_env) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) ABSTRACT_MODE=$(call stem_mode,$*) ABSTRACT_CORNER=$(call stem_corner,$*) \
+		SLICE_LIB=$(SLICE_LAYOUT)/dcr_slice_$(call stem_corner,$*).lib \
+		SIGNOFF_SPEF=$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(call stem_corner,$*)).spef \
 		$(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(PNR) -exit -no_splash -threads $(THREADS) flow/top/abstract.tcl \
 		> $(TOP_LAYOUT)/abstract_$*.log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/abstract_$*.log; exit 1; }
 
-$(TOP_LAYOUT)/dcr_top.lef $(TOP_LAYOUT)/dcr_top.shift.sdc: $(TOP_LAYOUT)/dcr_top_slow.lib
+$(TOP_LAYOUT)/dcr_top.lef: $(TOP_LAYOUT)/dcr_top_func_slow.lib
+$(TOP_LAYOUT)/dcr_top.shift.sdc: $(TOP_LAYOUT)/dcr_top_shift_slow.lib
 
-# The corners run one after another: each session holds the routed top.
-$(TOP_LAYOUT)/dcr_top_typical.lib: | $(TOP_LAYOUT)/dcr_top_slow.lib
-$(TOP_LAYOUT)/dcr_top_fast.lib: | $(TOP_LAYOUT)/dcr_top_typical.lib
+# Port budgets at the clk pin, a mode and corner a pair of sessions in the
+# sign-off timer, on sign-off's database and parasitics. The timer in the
+# layout tool gives an input's reference register no common-path credit,
+# where sign-off's does, so it cannot serve here.
+$(TOP_LAYOUT)/budgets_%.hash: $(SIGNOFF_TOP)/layout/final.odb FORCE
+	@$(call stamp,flow/common/platform.tcl flow/top/port_budgets.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(SIGNOFF_TOP)/layout/final.odb \
+		$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(call stem_corner,$*)).spef \
+		$(SLICE_LAYOUT)/dcr_slice_$(call stem_corner,$*).lib,budgets $*)
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_LAYOUT)/abstract_$(corner).hash)
+budget_env = TOP_RESULTS=$(TOP_LAYOUT) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	BUDGET_MODE=$(call stem_mode,$(1)) BUDGET_CORNER=$(call stem_corner,$(1)) \
+	SLICE_LIB=$(SLICE_LAYOUT)/dcr_slice_$(call stem_corner,$(1)).lib SIGNOFF_DB=$(SIGNOFF_TOP)/layout/final.odb \
+	SIGNOFF_SPEF=$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(call stem_corner,$(1))).spef
+
+$(TOP_LAYOUT)/dcr_top_%.budgets: $(TOP_LAYOUT)/budgets_%.hash
+	rm -f $@
+	for pass in referenced pinned; do \
+		$(call budget_env,$*) BUDGET_PASS=$$pass $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/top/port_budgets.tcl \
+			> $(TOP_LAYOUT)/budgets_$*_$$pass.log 2>&1 || { tail -n 30 $(TOP_LAYOUT)/budgets_$*_$$pass.log; exit 1; }; \
+	done
+	@[ -s $@ ] || { echo "no $@ written"; exit 1; }
+
+.SECONDARY: $(foreach stem,$(HANDOFF_STEMS),$(TOP_LAYOUT)/abstract_$(stem).hash $(TOP_LAYOUT)/budgets_$(stem).hash)
 
 # Views
 # $(call handoff_view,SOURCE,NAME)
@@ -50,9 +88,9 @@ endef
 
 $(eval $(call handoff_view,$(TOP_GDS),dcr_top.gds))
 $(eval $(call handoff_view,$(TOP_LAYOUT)/dcr_top.lef,dcr_top.lef))
-$(foreach corner,$(HANDOFF_CORNERS),\
-	$(eval $(call handoff_view,$(TOP_LAYOUT)/dcr_top_$(corner).lib,dcr_top_$(corner).lib))\
-	$(eval $(call handoff_view,$(TOP_LAYOUT)/dcr_top_$(corner).latency,dcr_top_$(corner).latency)))
+$(foreach stem,$(HANDOFF_STEMS),\
+	$(eval $(call handoff_view,$(TOP_LAYOUT)/dcr_top_$(stem).lib,dcr_top_$(stem).lib))\
+	$(eval $(call handoff_view,$(TOP_LAYOUT)/dcr_top_$(stem).budgets,dcr_top_$(stem).budgets)))
 $(eval $(call handoff_view,$(TOP_FINAL),dcr_top.v))
 $(eval $(call handoff_view,$(TOP_LAYOUT)/dcr_top_pg.v,dcr_top_pg.v))
 $(eval $(call handoff_view,$(TOP_LAYOUT)/dcr_top.spef,dcr_top.spef))
@@ -102,28 +140,35 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
 	done > $(@F).new && mv $(@F).new $(@F)
 
 # Read-back
-# The top's LEF and timing views in a wrapper, timed with the top's
-# budgets and compared with the top's sign-off slacks; each GDS against
-# its LEF; the slice's SDC budgets against its sign-off port entries.
-# Every line runs, and the target fails at the end if one failed.
+# The top's LEF and timing views in a wrapper, timed with their port
+# budgets and compared with the top's sign-off slacks in each mode; each
+# GDS against its LEF; the slice's SDC budgets against its sign-off port
+# entries; the slice's views against its routed netlist. Every line runs,
+# and the target fails at the end if one failed.
 .PHONY: handoff handoff-check
 handoff-check: $(HANDOFF)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_WORK)
 	status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-		CHECK_CORNER=$$corner CHECK_LEF=$(HANDOFF)/dcr_top.lef CHECK_LIB=$(HANDOFF)/dcr_top_$$corner.lib \
-		CHECK_LATENCY=$(HANDOFF)/dcr_top_$$corner.latency CHECK_SDC=scripts/handoff_wrapper.sdc \
-		CHECK_WORK=$(HANDOFF_WORK) CHECK_SLACKS=$(HANDOFF_WORK)/slacks_$$corner.tsv PNR_THREADS=$(THREADS) \
-		tools/pnr_script.sh scripts/handoff_check.tcl > $(HANDOFF_WORK)/check_$$corner.log 2>&1 \
-		|| { tail -n 20 $(HANDOFF_WORK)/check_$$corner.log; status=1; }; \
+	for stem in $(HANDOFF_STEMS); do \
+		mode=$${stem%_*}; corner=$${stem#*_}; \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LEF=$(HANDOFF)/dcr_top.lef CHECK_LIB=$(HANDOFF)/dcr_top_$$stem.lib \
+		CHECK_BUDGETS=$(HANDOFF)/dcr_top_$$stem.budgets CHECK_SDC=scripts/handoff_wrapper.sdc \
+		CHECK_WORK=$(HANDOFF_WORK) CHECK_SLACKS=$(HANDOFF_WORK)/slacks_$$stem.tsv PNR_THREADS=$(THREADS) \
+		tools/pnr_script.sh scripts/handoff_check.tcl > $(HANDOFF_WORK)/check_$$stem.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_WORK)/check_$$stem.log; status=1; }; \
 	done; \
-	python3 scripts/handoff_timing.py --signoff $(BUILD)/signoff/dcr_top/timing/func \
-		--slacks $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/slacks_$(corner).tsv) \
-		--report $(HANDOFF_WORK)/timing.txt || status=1; \
+	for mode in $(HANDOFF_MODES); do \
+		python3 scripts/handoff_timing.py --mode $$mode --signoff $(SIGNOFF_TOP)/timing/$$mode \
+			--slacks $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/slacks_$${mode}_$(corner).tsv) \
+			--report $(HANDOFF_WORK)/timing_$$mode.txt || status=1; \
+	done; \
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(HANDOFF)/dcr_top.gds $(HANDOFF)/dcr_top.lef || status=1; \
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(HANDOFF)/dcr_slice.gds $(HANDOFF)/dcr_slice.lef || status=1; \
 	python3 scripts/handoff_budgets.py signoff/dcr_slice.toml $(HANDOFF)/dcr_slice.lef \
 		func=$(HANDOFF)/dcr_slice.func.sdc shift=$(HANDOFF)/dcr_slice.shift.sdc || status=1; \
+	$(MAKE) --no-print-directory handoff-slice-views || status=1; \
 	exit $$status
+
+-include flow/slice_views.mk
 
 handoff: handoff-check

@@ -1,5 +1,5 @@
 # Timing of the top's hand-off views: dcr_top as one cell in a wrapper, at
-# one corner. Writes each port's worst setup and hold slack to CHECK_SLACKS.
+# one mode and corner. Writes each port's worst setup and hold slack to CHECK_SLACKS.
 
 source [file dirname [info script]]/../flow/common/platform.tcl
 
@@ -40,18 +40,9 @@ puts $def "END NETS\nEND DESIGN"
 close $def
 read_def $def_file
 
-# Clock pin latency of the views
-set ::clock_latency [dict create]
-set input [open $::env(CHECK_LATENCY)]
-while {[gets $input line] >= 0} {
-  if {[llength $line] != 4} {
-    error "unparsed line in $::env(CHECK_LATENCY): $line"
-  }
-  lassign $line clock reference early late
-  dict set ::clock_latency $clock [dict create early $early late $late]
-}
-close $input
-
+# Mode and port budgets of the views
+set ::wrapper_mode $::env(CHECK_MODE)
+set ::budget_file $::env(CHECK_BUDGETS)
 read_sdc $::env(CHECK_SDC)
 
 # Slacks

@@ -99,11 +99,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off timing folder of the mode")
     parser.add_argument("--slacks", nargs="+", required=True, metavar="CORNER=FILE")
-    parser.add_argument("--tolerance-ps", type=float, default=5.0)
+    parser.add_argument("--mode", default="func", help="mode of the views and of the sign-off folder")
+    parser.add_argument("--pessimistic-ps", type=float, default=5.0, help="most that a view may read below sign-off")
+    parser.add_argument("--optimistic-ps", type=float, default=1.0, help="most that a view may read above sign-off")
     parser.add_argument("--report", type=Path, required=True)
     args = parser.parse_args()
 
-    lines = [f"dcr_top timing views in a wrapper against sign-off ({args.signoff}), tolerance {args.tolerance_ps} ps",
+    lines = [f"dcr_top timing views in a wrapper against sign-off ({args.signoff}), {args.mode} mode",
+             f"bar: view at most {args.pessimistic_ps} ps below and {args.optimistic_ps} ps above sign-off",
              "worst slack of each port group in ps: view, sign-off, view minus sign-off", ""]
     failed = []
     try:
@@ -124,15 +127,15 @@ def main():
                         side = "view" if key not in view else "sign-off"
                         lines.append(f"  {name:<16}{check:<7}  no {side} figure")
                         if name not in NOT_COMPARED:
-                            failed.append(f"{corner} {name} {check}: no {side} figure")
+                            failed.append(f"{args.mode} {corner} {name} {check}: no {side} figure")
                         continue
                     difference = view[key] - signoff[key]
                     note = ""
                     if name in NOT_COMPARED:
                         note = f"  not compared: {NOT_COMPARED[name]}"
-                    elif abs(difference) > args.tolerance_ps:
+                    elif difference < -args.pessimistic_ps or difference > args.optimistic_ps:
                         note = "  OVER"
-                        failed.append(f"{corner} {name} {check}: {difference:+.1f} ps")
+                        failed.append(f"{args.mode} {corner} {name} {check}: {difference:+.1f} ps")
                     lines.append(f"  {name:<16}{check:<7}{view[key]:>9.1f}{signoff[key]:>10.1f}"
                                  f"{difference:>+8.1f}{note}")
             lines.append("")
@@ -141,7 +144,7 @@ def main():
         print("FAIL")
         return 1
 
-    lines += [f"over the tolerance: {item}" for item in failed]
+    lines += [f"outside the bar: {item}" for item in failed]
     lines.append("FAIL" if failed else "PASS")
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")

@@ -1,84 +1,60 @@
-# dcr_top as one cell of a chip, functional mode (ps, fF)
-# The port budgets are the top's own. They count from the mean clock
-# arrival at the unit's registers, which the timing view does not hold, so
-# the caller gives it per clock in clock_latency: the early and late
-# arrival, from an edge at the clk port, at the register that the layout's
-# SDC took for the mean.
+# dcr_top as one cell of a chip (ps, fF)
+# The caller sets wrapper_mode (func or shift) and budget_file, the port
+# budgets of that mode and corner at the clk pin as the hand-off gives them.
 
-set period 709
+set period [dict get {func 709 shift 10000} $wrapper_mode]
 set port_driver BUFx2_ASAP7_75t_R
 set port_load 4
-set macro u_top
 
-# Core clock
+# Clocks
+# cfg_clk is made inside the unit from clk, so here it starts at the clk
+# port beside clk and reaches the macro's clock pin through the same driver.
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 20 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
 set_driving_cell -lib_cell $port_driver -pin Y [get_ports clk]
-
-# Register clock
-# cfg_clk is made inside the unit, so here it stands on the macro's clock
-# pin beside a copy of clk. A clock defined on a pin stops the one that
-# arrives there, hence the copy. Every port belongs to one of the two.
-create_generated_clock -name clk_pin -source [get_ports clk] -master_clock clk -divide_by 1 \
-    [get_pins $macro/clk]
-create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock clk -edges {1 2 5} -add \
-    [get_pins $macro/clk]
-set_clock_uncertainty -setup 20 [get_clocks {clk_pin cfg_clk}]
-set_clock_uncertainty -hold 8 [get_clocks {clk_pin cfg_clk}]
-set_false_path -from [get_clocks {clk clk_pin}] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -to [get_clocks {clk clk_pin}]
+if {$wrapper_mode eq "func"} {
+    create_generated_clock -name cfg_clk -source [get_ports clk] -master_clock clk -edges {1 2 5} -add \
+        [get_ports clk]
+    set_false_path -from [get_clocks clk] -to [get_clocks cfg_clk]
+    set_false_path -from [get_clocks cfg_clk] -to [get_clocks clk]
+}
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
 
 # Mode
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis [dict get {func 0 shift 1} $wrapper_mode] [get_ports scan_en]
+
+# Derates
+# The views' delay arcs carry no derate, while their setup and hold arcs
+# were written with the unit's. A chip derates the macro's delay arcs as
+# its own cells, here as the unit's sign-off does.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 
 # Port electrical
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs -no_clocks]
 set_load $port_load [all_outputs]
 
 # Port budgets
-# Inputs count from the reference register's late arrival for setup and
-# its early arrival for hold. Outputs count from the mean of the two,
-# because the reference register shares most of its clock path with the
-# launching register and the common-path credit removes the rest.
-proc input_budget {clock budget ports} {
-    set arrival [dict get $::clock_latency $clock]
-    set_input_delay -clock $clock -max [expr {$budget + [dict get $arrival late]}] $ports
-    set_input_delay -clock $clock -min [dict get $arrival early] $ports
+set budgets [open $budget_file]
+while {[gets $budgets line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "unparsed line in $budget_file: $line"
+    }
+    lassign $line port direction clock max min
+    set command [dict get {input set_input_delay output set_output_delay} $direction]
+    foreach side {max min} value [list $max $min] {
+        if {$value ne "-"} {
+            $command -clock $clock -$side $value [get_ports $port]
+        }
+    }
 }
-
-proc output_budget {clock budget ports} {
-    set arrival [dict get $::clock_latency $clock]
-    set mean [expr {([dict get $arrival early] + [dict get $arrival late]) / 2.0}]
-    set_output_delay -clock $clock -max [expr {$budget - $mean}] $ports
-    set_output_delay -clock $clock -min [expr {-$mean}] $ports
-}
-
-# AXI4 manager ports
-foreach manager {m0 m1} {
-    set inputs [get_ports "${manager}_axi_awready ${manager}_axi_wready ${manager}_axi_bid* ${manager}_axi_bresp* ${manager}_axi_bvalid ${manager}_axi_arready ${manager}_axi_rid* ${manager}_axi_rdata* ${manager}_axi_rresp* ${manager}_axi_rlast ${manager}_axi_rvalid"]
-    set outputs [get_ports "${manager}_axi_aw* ${manager}_axi_w* ${manager}_axi_bready ${manager}_axi_ar* ${manager}_axi_rready"]
-    set outputs [delete_from_list $outputs [get_ports "${manager}_axi_awready ${manager}_axi_wready ${manager}_axi_arready"]]
-    input_budget clk 320 $inputs
-    output_budget clk 320 $outputs
-}
-
-# Barrier command and completion
-input_budget clk 390 [get_ports {bar_cmd_valid bar_cmd_data* bar_done_ready}]
-output_budget clk 390 [get_ports {bar_cmd_ready bar_done_valid bar_done_tag* bar_done_error}]
-
-# Register clock phase
-output_budget clk 320 [get_ports cfg_clk_phase]
-
-# AXI4-Lite register port
-input_budget cfg_clk 640 [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
-output_budget cfg_clk 640 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
-
-# Scan chain ends while scan_en is low
-set scan_delay [expr {0.25 * $period}]
-input_budget clk $scan_delay [get_ports {scan_in* slice_scan_in*}]
-output_budget clk $scan_delay [get_ports {scan_out* slice_scan_out*}]
+close $budgets
 
 # Asynchronous resets
 # The view times them as setup checks from the clock pin, latency

@@ -1,45 +1,29 @@
-# Hand-off views of the routed top: LEF, and a timing view of one corner a session
+# Hand-off views of the routed top: a timing view of one mode and corner a
+# session, and the LEF
 
 source [file dirname [info script]]/../common/platform.tcl
 
 set results $::env(TOP_RESULTS)
 set corner $::env(ABSTRACT_CORNER)
+set mode $::env(ABSTRACT_MODE)
+set sdc_file [dict get [list func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC)] $mode]
+set view $results/dcr_top_${mode}_$corner
 set_thread_count $::env(TOP_THREADS)
 
+# Sign-off's parasitics
+# The views are timed on the parasitics that sign-off extracted for this
+# corner, not on the flow's own extraction, which sets no via resistance.
 read_platform_liberty [list $corner]
 read_liberty -corner $corner $::env(SLICE_LIB)
 read_db $results/7_eco.odb
-read_spef $results/dcr_top.spef
-
+read_spef $::env(SIGNOFF_SPEF)
 set ::clock_tree_built 1
 
-# Clock pin latency
-# The port budgets count from the mean clock arrival at the registers. The
-# register that the SDC takes for it, with its early and late arrival from
-# an edge at the clk port, goes beside the model (ps). This is read with
-# the SDC as sign-off reads it, driving cell on clk included.
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-set latency [open $results/dcr_top_$corner.latency w]
-foreach clock {clk cfg_clk} {
-  set reference [lindex [at_mean_arrival $clock] end]
-  with_output_to_variable report [list report_arrival -digits 3 $reference]
-  set head "($clock ^) r "
-  set at [string first $head $report]
-  if {$at < 0 || [scan [string range $report [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no arrival of $clock at [get_full_name $reference]"
-  }
-  puts $latency [format "%s %s %.1f %.1f" $clock [get_full_name $reference] $early $late]
-}
-close $latency
-
 # Timing view
-# Each corner has a session of its own, since with several loaded every view
-# gets the slow clock-to-output. The SDC is read again without its driving
-# cell on clk, because the model would add its delay to every arc and the
-# chip puts its own driver on the macro's clock pin. The new mode replaces
-# the first one and its constraints.
-set_mode func
+# Each mode and corner has a session of its own, since with several corners
+# loaded every view gets the slow clock-to-output. The SDC is read here
+# without its driving cell on clk, because the model would add its delay to
+# every arc and the chip puts its own driver on the macro's clock pin.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
   set kept {}
@@ -50,14 +34,14 @@ proc set_driving_cell {args} {
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
   }
 }
-read_sdc $::env(TOP_SDC)
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-write_timing_model -corner $corner -library_name dcr_top_$corner $results/dcr_top_$corner.lib
+write_timing_model -corner $corner -library_name dcr_top_${mode}_$corner $view.lib
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   # Supply pins
   # The top has no supply ports of its own. The M8 and M9 straps of the mesh
   # become the VDD and VSS pins of the abstract, and the layers below stay
@@ -103,10 +87,12 @@ if {$corner eq "slow"} {
   close $input
   close $output
   file delete $results/dcr_top.lef.full
+}
 
-  # Shift-mode constraints, as the layout and sign-off read them
+# Shift-mode constraints, as the layout and sign-off read them
+if {$corner eq "slow" && $mode eq "shift"} {
   set_mode shift
-  read_sdc $::env(TOP_SHIFT_SDC)
+  read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   write_sdc -mode shift -no_timestamp $results/dcr_top.shift.sdc
 }
