@@ -370,3 +370,64 @@ fault, the fix, and the test or run that shows it.
        the same check fails on the block before the fix in either release
        order
      - passes, ``make formal-regs`` at 0afc14a
+
+Hand-off review
+---------------
+
+Before release 1.0.1 the hand-off of release 1.0 was read against what a
+chip integrator times with. Each row keeps the failing case, the fix and
+the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - H1
+     - The slice's Liberty views were never compared with its routed
+       netlist. The top's sign-off times each slice by its view as given,
+       so an arc that the view makes shorter than the routed slice makes
+       the top's sign-off optimistic on that path, and sign-off does not
+       judge the view.
+     - high
+     - A check of its own times the slice's ports through each view in a
+       wrapper and through the routed netlist with its parasitics, at
+       every corner in both modes, and compares each port group.
+     - ``make handoff-slice-views``; a view with one doctored arc in
+       ``tests/cases`` fails it
+     - open: the check is in place, its figures come with the next
+       release run
+   * - H2
+     - The scan-output gap (``slice_scan_out`` +19.0 ps, ``scan_out``
+       +9.9 ps optimistic in R14) cannot close through the slice's view
+       alone: the top's sign-off and the session that writes the top's
+       view read the same slice view, and ``scan_out`` crosses no slice.
+       The paths show two other causes. The top's view carries no derate
+       on its delay arcs (38 to 64 ps at the slow corner), and the
+       read-back counted output budgets from the mean of another
+       register's early and late arrival (45.6 ps earlier than sign-off's
+       reference). The two nearly cancelled.
+     - high
+     - The views are written on sign-off's parasitics; each port's budget
+       is moved to the ``clk`` pin by the sign-off timer against
+       sign-off's own reference register and common-path credit; the
+       chip, and the read-back's wrapper, derate the macro's delay arcs.
+       The read-back bar is 5 ps pessimistic and 1 ps optimistic.
+     - R15: both scan output groups within 1 ps at every corner in the
+       functional mode; integration notes, Views
+     - functional mode closed but for five groups (listed); shift open
+   * - H3
+     - The top's views were written for the functional mode only, so
+       nothing was handed over for scan shift.
+     - medium
+     - A view and a budget file for each mode and corner, each in a
+       session of its own, read back against sign-off's timing of that
+       mode.
+     - R15: written; the shift views hold no arcs for the scan ports and
+       the read-back fails on them
+     - open

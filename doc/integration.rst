@@ -20,15 +20,16 @@ view                               content                                     w
 ``dcr_top.lef``                    abstract: signal pins on the south edge,    the top's abstract stage, slow
                                    M1 to M7 blocked, VDD and VSS pins on the   session
                                    M8 and M9 mesh
-``dcr_top_slow.lib``,              timing views, each written in a session     the top's abstract stage, one
-``dcr_top_typical.lib``,           with that corner alone and the slice's      session a corner
-``dcr_top_fast.lib``               view of the same corner
-``dcr_top_CORNER.latency``         clock-pin latency at the reference          the same sessions
-                                   register, early and late
+``dcr_top_MODE_CORNER.lib``        timing view of each mode (func, shift) and  the top's abstract stage, one
+                                   corner (slow, typical, fast), written on    session a mode and corner
+                                   sign-off's parasitics with the slice's
+                                   view of that corner
+``dcr_top_MODE_CORNER.budgets``    every port's budget moved to the ``clk``    the port budget stage, in the
+                                   pin, latest and earliest                    sign-off timer
 ``dcr_top.v``, ``dcr_top_pg.v``    final netlist, without and with supplies    the top's final stage
 ``dcr_top.spef``                   extracted parasitics of the top             the top's final stage
 ``dcr_top.func.sdc``,              constraints of each mode                    the final stage, and the slow
-``dcr_top.shift.sdc``                                                          abstract session
+``dcr_top.shift.sdc``                                                          shift abstract session
 ``dcr_slice.*``                    GDS, LEF, one Liberty view a corner,        the slice's final and abstract
                                    netlists, parasitics, both modes'           stages, and its constraint
                                    constraints                                 files
@@ -39,42 +40,113 @@ view                               content                                     w
 =================================  ==========================================  ==============================
 
 The read-back runs each view through a tool that uses it. The timer places
-the top's LEF and Liberty view of each corner in a wrapper with the top's
-budgets and compares each port group's slack with the top's sign-off.
-KLayout compares each GDS with its LEF (top cell, outline and pin labels).
-The slice's constraint files are compared with the port budgets of its
-sign-off configuration.
+the top's LEF and each Liberty view in a wrapper with that view's port
+budgets and compares each port group's worst setup and hold slack with the
+top's sign-off of the same mode and corner. The bar is 5 ps on the
+pessimistic side and 1 ps on the optimistic side. KLayout compares each GDS
+with its LEF (top cell, outline and pin labels). The slice's constraint
+files are compared with the port budgets of its sign-off configuration, and
+the slice's Liberty views with its routed netlist.
 
-In the release run (R14) both GDS files match their LEF outlines and pins,
-and the slice's constraint files match its budgets in 1,364 comparisons.
-The timing views agree with sign-off within 5 ps on most port groups, but
-not on all of them. The worst differences at the slow corner, in ps, with
-negative figures where the view is more pessimistic than sign-off:
+Using the timing views
+~~~~~~~~~~~~~~~~~~~~~~
 
-=================  =====  ==========  ==========  ======
-port group         check  view        sign-off    view
-                          slack (ps)  slack (ps)  minus
-                                                  sign-off
-=================  =====  ==========  ==========  ======
-``s_axil_*`` in    setup  110.5       186.3       -75.8
-``s_axil_*`` in    hold   68.4        117.8       -49.4
-``m1_axi_*`` in    hold   38.4        48.5        -10.1
-``slice_scan_*``   setup  81.0        62.0        +19.0
-out
-``scan_out``       setup  172.5       162.5       +9.9
-``s_axil_*`` out   setup  519.7       514.4       +5.4
-=================  =====  ==========  ==========  ======
+The delay arcs of a view (clock to output) carry no derate, while its setup
+and hold arcs were written with the unit's 5% early and late derates inside.
+The chip must derate the macro's delay arcs by 5% as it does its own cells,
+which is what the read-back's wrapper does. Without that the outputs read
+about 5% of their clock-to-output better than sign-off (38 ps on
+``bar_cmd_ready`` at the slow corner).
 
-The ``s_axil_*`` inputs read worse in the view because sign-off credits
-about 60 ps of clock path that the reference register and the capturing
-register share, which a Liberty view cannot carry. The scan outputs read
-better in the view, whose clock-to-output through the slice's own view is
-shorter than the top's timer gives for the routed slice. Both scan groups
-are bounded only at 25% of the period in the functional mode, and shift
-runs at 10 ns. The integrator should keep 20 ps of margin on the scan
-outputs and may take the ``s_axil_*`` inputs from the top's sign-off
-figures instead of the view. The full comparison is written with the
-hand-off (``timing.txt`` in the top's layout folder).
+The port budgets of the specification count from the mean clock arrival at
+the unit's registers. A chip times the macro from its ``clk`` pin, so each
+``.budgets`` file gives every port's budget moved to that pin: for an input
+the latest and earliest arrival after the ``clk`` edge at the pin, for an
+output the external delays to set against the same edge. The move is made
+port by port in the sign-off timer, so that each port keeps the slack it
+has in sign-off. It holds three things:
+
+- the arrival at the register that sign-off takes for the mean (597.9 ps
+  late and 520.6 ps early at the slow corner, from ``clk`` driven by a
+  BUFx2);
+- for ``s_axil_*``, the arrival of ``cfg_clk`` at its root gate and the
+  common clock path that sign-off credits between its reference register
+  and the capturing register (61.5 ps at the slow corner, from the ``clk``
+  port through the cfg_clk gate);
+- for outputs, sign-off's timer counts the budget from the reference
+  register's late arrival with no common-path credit.
+
+``cfg_clk`` ports are timed against a clock that starts at the ``clk`` pin
+with the edges 1, 2 and 5 of ``clk``, as in ``scripts/handoff_wrapper.sdc``.
+
+Read-back figures
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 (R14) wrote one view a corner in the functional mode only, on
+the flow's own parasitics, and its read-back used one clock latency a
+corner. It missed the bar on several groups. Run R15 found the causes from
+the paths at the slow corner; each row puts the view's figure beside
+sign-off's, split into its parts (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - sign-off
+     - R14 view
+     - cause in the split
+     - R15 view
+   * - ``slice_scan_out[56]`` (north-east slice), setup
+     - 62.0: clock to the slice pin 342.1, slice arc 475.4, wire 230.1,
+       reference late 597.9
+     - 81.0: arc from the clk pin 973.6 against 1037.6, reference 552.3
+     - the view's arc carries no derate (about 49 of the 64), the rest
+       from the flow's parasitics; the reference was the mean of another
+       register's early and late arrival, 45.6 below sign-off's
+     - 61.3
+   * - ``scan_out[0]``, setup
+     - 322.9: clock to ``u_port0`` register 602.8, data 184.0,
+       reference late 597.9
+     - 320.2: arc 734.3 against 776.7, reference 552.3
+     - the same two terms, which nearly cancel here and leave +9.9 on
+       ``scan_out[6]``
+     - 161.9 for the group against 162.5
+   * - ``s_axil_araddr[5]``, setup
+     - 186.3: capture clock to ``u_regs.rdata_q[5]`` 514.9, common-path
+       credit 61.5, setup 21.8
+     - 110.5: input delay 640 + 589.2 with no credit
+     - the credit between sign-off's reference register and the capturing
+       register, which a Liberty view cannot hold, and another reference
+       register
+     - 186.2
+   * - ``s_axil_arready``, setup
+     - 514.4: clock to the launching register 593.1, data 246.8, required
+       from the reference's early arrival 534.8 plus credit 61.5
+     - 519.7: arc 788.4 against 829.8, external delay 640 - 550.2
+     - no derate in the arc, the mean in place of sign-off's reference
+     - 514.0
+   * - ``m1_axi_wready``, hold
+     - 48.5: input from the reference's early arrival 520.6, data 150.4,
+       capture clock 612.8, hold 4.2
+     - 38.4: input from 510.4
+     - the abstract session took another reference register than
+       sign-off, 10.2 earlier
+     - 43.4
+   * - ``bar_cmd_ready``, setup
+     - 74.7: clock to the launching register 586.3, data 236.0,
+       reference late 597.9
+     - 72.8 in this build (69.2 in R14): arc 774.2 against 812.1,
+       external delay 390 - 552.3
+     - no derate in the arc, the mean in place of the late arrival
+     - 74.2
+
+In R15 every functional group of every corner is within the bar but
+five: ``m1_axi_*`` input hold at slow (-5.1), ``scan_in`` hold at slow and
+typical (+1.8 and +2.4), and ``m0_axi_*`` input setup at typical and fast
+(-5.7 and -6.3). The shift-mode views miss on more: the views hold no arcs
+for the scan ports in shift mode, so the wrapper times none of those
+groups, and the AXI4 and barrier groups differ by up to +8.8 ps. These are
+listed in ``signoff/pending`` (``handoff_timing_views``) and stay open.
 
 Clocks
 ------
@@ -87,21 +159,8 @@ that ends on a ``cfg_clk`` rising edge. The master can take ``cfg_clk`` as
 ``clk`` gated on that phase.
 
 The top was built to a clock tree whose mean arrival at its registers is the
-reference of every port budget. The timing views carry that latency in their
-arcs, and the ``.latency`` files give it at the reference register, measured
-from ``clk`` driven by a BUFx2:
-
-==========  =========  ========
-corner      early      late
-            (ps)       (ps)
-==========  =========  ========
-slow        510.4      594.2
-typical     380.0      439.9
-fast        306.0      352.0
-==========  =========  ========
-
-These are R14's figures for ``clk``. The ``cfg_clk`` registers read within
-5 ps of them.
+reference of every port budget. The ``.budgets`` files give each port's
+budget from the ``clk`` pin, with that latency inside (see Views).
 
 Each slice was built to a source latency of 274 ps at its ``clk`` pin, which
 the top's tree gives it.

@@ -148,8 +148,8 @@ Bumps stand in rows 50 um apart. Along a row VDD and VSS alternate every
 bump from row to row. Each bump lands on the nearest M9 strap of its rail,
 and the drop analysis is fed at four points along that strap under a 16 um
 pad. The grid stage writes the points to ``reports/power_sources.txt``
-(8 rows of 16 bumps, 64 bumps a rail), ready for the sign-off
-configuration's ``power.sources``.
+(9 rows of 17 bumps on the 441.8 x 462.8 um die, 77 VDD and 76 VSS
+bumps), ready for the sign-off configuration's ``power.sources``.
 
 Drop share
 ~~~~~~~~~~
