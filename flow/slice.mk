@@ -77,19 +77,40 @@ $(SLICE_GDS): $(SLICE_LAYOUT)/gds.hash
 		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LAYOUT)/gds.log 2>&1 \
 		|| { tail -n 30 $(SLICE_LAYOUT)/gds.log; exit 1; }
 
+# Sign-off's parasitics of the routed slice
+# The views are timed on the parasitics that sign-off extracts, so that the
+# top's sign-off, which reads the views, sees the slice as sign-off does. A
+# run of sign-off's slack step alone, in a folder of its own, writes them
+# for each corner; it needs the DEF and GDS, not the views.
+SLICE_PARASITICS := $(BUILD)/signoff/slice_parasitics
+SLICE_SIGNOFF_SPEFS := $(foreach process,SS TT FF,$(SLICE_PARASITICS)/parasitics/$(process).spef)
+slice_process = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+$(SLICE_LAYOUT)/parasitics.hash: $(SLICE_LAYOUT)/dcr_slice.def $(SLICE_GDS) FORCE
+	@$(call stamp,$(SLICE_LAYOUT)/dcr_slice.def $(SLICE_GDS) $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SHIFT_SDC) \
+		signoff/dcr_slice.toml signoff/dcr_slice.limits.toml designs/dcr_slice.json,parasitics)
+
+$(SLICE_SIGNOFF_SPEFS) &: $(SLICE_LAYOUT)/parasitics.hash
+	rm -rf $(SLICE_PARASITICS)
+	signoff run signoff/dcr_slice.toml --only slack --out $(SLICE_PARASITICS) > $(SLICE_LAYOUT)/parasitics.log 2>&1 \
+		|| { tail -n 30 $(SLICE_LAYOUT)/parasitics.log; exit 1; }
+	@for spef in $(SLICE_SIGNOFF_SPEFS); do [ -s $$spef ] || { echo "sign-off wrote no $$spef"; exit 1; }; done
+
 # Views for the top
-# LEF, and one timing view a corner, each corner in a session of its own.
+# LEF, and one timing view a corner, each corner in a session of its own,
+# on sign-off's parasitics of that corner.
 SLICE_VIEWS := $(SLICE_LAYOUT)/dcr_slice_slow.lib $(SLICE_LAYOUT)/dcr_slice_typical.lib $(SLICE_LAYOUT)/dcr_slice_fast.lib $(SLICE_LAYOUT)/dcr_slice.lef
 
-$(SLICE_LAYOUT)/abstract_%.hash: $(SLICE_LAYOUT)/9_final.odb FORCE
-	@$(call stamp,$(SLICE_FLOW_FILES) flow/slice/abstract.tcl $(SLICE_SDC) $<,abstract $*)
+$(SLICE_LAYOUT)/abstract_%.hash: $(SLICE_LAYOUT)/9_final.odb $(SLICE_SIGNOFF_SPEFS) FORCE
+	@$(call stamp,$(SLICE_FLOW_FILES) flow/slice/abstract.tcl $(SLICE_SDC) $< $(SLICE_PARASITICS)/parasitics/$(call slice_process,$*).spef,abstract $*)
 
 $(SLICE_LAYOUT)/dcr_slice_%.lib: $(SLICE_LAYOUT)/abstract_%.hash
-	$(call slice_run,abstract,abstract_$*,$(THREADS),ABSTRACT_CORNER=$*)
+	$(call slice_run,abstract,abstract_$*,$(THREADS),ABSTRACT_CORNER=$* SIGNOFF_SPEF=$(SLICE_PARASITICS)/parasitics/$(call slice_process,$*).spef)
 
 $(SLICE_LAYOUT)/dcr_slice.lef: $(SLICE_LAYOUT)/dcr_slice_slow.lib
 
-.SECONDARY: $(SLICE_LAYOUT)/abstract_slow.hash $(SLICE_LAYOUT)/abstract_typical.hash $(SLICE_LAYOUT)/abstract_fast.hash
+.SECONDARY: $(SLICE_LAYOUT)/abstract_slow.hash $(SLICE_LAYOUT)/abstract_typical.hash $(SLICE_LAYOUT)/abstract_fast.hash \
+	$(SLICE_LAYOUT)/parasitics.hash
 
 # Floorplan check of the routed slice
 .PHONY: slice-check

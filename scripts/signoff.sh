@@ -22,15 +22,34 @@ step() {
     fi
 }
 
+# wait_step NAME PID LOG: the result of a step that ran in the background
+wait_step() {
+    local name=$1 pid=$2 log=$3
+    echo "=== $name"
+    if wait "$pid"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL"
+    fi
+    cat "$log"
+}
+
 # The slice first: the top's check of its levels reads the slice's verdict.
+# The slice's views come from its layout and sign-off's parasitics, not from
+# its verdict, so the top's layout runs beside the slice's sign-off.
+mkdir -p build/signoff
 step slice-layout make layout-slice
-step slice-signoff signoff run signoff/dcr_slice.toml ${SIGNOFF_FLAGS:-}
+signoff run signoff/dcr_slice.toml ${SIGNOFF_FLAGS:-} > build/signoff/dcr_slice.log 2>&1 &
+slice_signoff=$!
 step top-layout make layout-top
+wait_step slice-signoff $slice_signoff build/signoff/dcr_slice.log
 
 # The top's sign-off runs beside the own checks, which only read the
 # layouts and the slice's sign-off. The drop check takes the spine's
 # activity from the idle-power check's workload window.
-mkdir -p build/signoff
 signoff run signoff/dcr_top.toml ${SIGNOFF_FLAGS:-} > build/signoff/dcr_top.log 2>&1 &
 top_signoff=$!
 
@@ -44,16 +63,7 @@ step idle-power make check-power
 step floorplan make slice-check
 step ir-drop make check-ir
 
-echo "=== top-signoff"
-if wait $top_signoff; then
-    passed=$((passed + 1))
-    echo "=== top-signoff: pass"
-else
-    failed=$((failed + 1))
-    failures+=("top-signoff")
-    echo "=== top-signoff: FAIL"
-fi
-cat build/signoff/dcr_top.log
+wait_step top-signoff $top_signoff build/signoff/dcr_top.log
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"

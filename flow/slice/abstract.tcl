@@ -1,4 +1,5 @@
-# Abstract views for the top: LEF, and a timing view of one corner a session
+# Abstract views for the top: LEF, and a timing view of one corner a session,
+# timed on sign-off's parasitics of that corner
 
 source [file dirname [info script]]/load.tcl
 
@@ -14,11 +15,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# Sign-off's parasitics of this corner, so that the view gives the slice
+# as the top's sign-off would see it flat
+read_spef $::env(SIGNOFF_SPEF)
+report_parasitic_annotation
 
 write_timing_model -corner $corner -library_name dcr_slice_$corner $results/dcr_slice_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/dcr_slice.lef
 }
+
+# Early pin loads
+source [file dirname [info script]]/../common/view_pin_loads.tcl
+write_min_pin_loads $results/dcr_slice_$corner.lib BUFx2_ASAP7_75t_R Y A
