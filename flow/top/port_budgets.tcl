@@ -52,6 +52,29 @@ foreach command {set_input_delay set_output_delay} {
   } $command]
 }
 
+# Shift mode's scan enable
+# This timer passes no rising edge through a clock gate whose SE is held
+# at 1, so every register behind a gate would go untimed and the mean
+# register would move. The constant is put on the scan flops' SE pins and
+# the slices' scan_en pins instead, and the gates pass clk as in sign-off.
+if {$mode eq "shift"} {
+  rename set_case_analysis sdc_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {[llength $objects] != 1 || [get_full_name $objects] ne "scan_en"} {
+      sdc_set_case_analysis $value $objects
+      return
+    }
+    set flops [get_cells -filter "ref_name =~ SDF*"]
+    set slices [get_cells -filter "ref_name == dcr_slice"]
+    set flop_pins [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+    set slice_pins [get_pins -of_objects $slices -filter "lib_pin_name == scan_en"]
+    if {![llength $flop_pins] || [llength $slice_pins] != 4} {
+      error "scan_en loads not found: [llength $flop_pins] scan flops, [llength $slice_pins] slices"
+    }
+    sdc_set_case_analysis $value [concat $flop_pins $slice_pins]
+  }
+}
+
 proc constrain {} {
   read_sdc $::sdc_file
   foreach clock [all_clocks] { set_propagated_clock $clock }
