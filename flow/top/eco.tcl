@@ -18,9 +18,14 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The flow's extraction sets no via resistance, and its timer reads setup up
+# to 5 ps better than sign-off on the top's input paths, so the repair keeps
+# twice that in hand.
+set setup_margin 10.0
+
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -sequence size,vt_swap -setup_margin 5 -skip_cell_moves
+repair_timing -setup -sequence size,vt_swap -setup_margin $setup_margin -skip_cell_moves
 
 # Hold buffers on failing setup paths
 # Hold repair at the tree stage works on estimated wires and keeps a margin
@@ -28,11 +33,12 @@ repair_timing -setup -sequence size,vt_swap -setup_margin 5 -skip_cell_moves
 # hold needs, and miss setup by it. A hold buffer on a failing setup path
 # comes out where the hold slack at its output, less its own delay at the
 # fast corner, still keeps this margin; the buffer that costs most at the
-# slow corner for each ps of hold goes first.
+# slow corner for each ps of hold goes first. A path counts as failing
+# within the setup margin.
 set hold_keep 5.0
 proc hold_buffers_on_failing_paths {} {
   set found {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 200 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL"} { continue }
@@ -52,7 +58,7 @@ proc buffer_delay {name kind} {
 }
 
 set removed_nets {}
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 200} {incr round} {
   set candidates {}
   foreach name [hold_buffers_on_failing_paths] {
     set fast [buffer_delay $name min]
@@ -74,7 +80,7 @@ for {set round 0} {$round < 20} {incr round} {
   remove_buffers [list $name]
 }
 
-repair_timing -setup -sequence size,vt_swap -setup_margin 5 -skip_cell_moves
+repair_timing -setup -sequence size,vt_swap -setup_margin $setup_margin -skip_cell_moves
 detailed_placement
 check_placement
 
