@@ -96,3 +96,8 @@ if {$corner eq "slow" && $mode eq "shift"} {
   set_propagated_clock [all_clocks]
   write_sdc -mode shift -no_timestamp $results/dcr_top.shift.sdc
 }
+
+# Early pin loads
+# Last, since it adds a probe port to the session's database.
+source [file dirname [info script]]/../common/view_pin_loads.tcl
+write_min_pin_loads $view.lib BUFx2_ASAP7_75t_R Y A
