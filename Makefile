@@ -132,6 +132,11 @@ check-size: $(SLICE_NETLIST) $(TOP_NETLIST)
 	python3 scripts/check_size.py top $(TOP_NETLIST) || status=1; \
 	exit $$status
 
+# The spine's cells and registers by unit, as the specification gives them
+.PHONY: spine-units
+spine-units: $(TOP_NETLIST)
+	python3 scripts/spine_units.py $(TOP_NETLIST)
+
 # SLVT share of the final netlists, after timing repair
 check-slvt: $(SLICE_FINAL) $(TOP_FINAL)
 	status=0; \
@@ -228,6 +233,7 @@ check-cases: $(TOP_FINAL) $(SLICE_FINAL)
 	mkdir -p $(CHECKS)/cases && $(KLAYOUT_PYTHON) tests/cases/handoff_outline.py $(CHECKS)/cases/handoff_outline.gds && ! $(KLAYOUT_PYTHON) scripts/handoff_gds.py $(CHECKS)/cases/handoff_outline.gds tests/cases/handoff_outline.lef
 	! python3 scripts/handoff_budgets.py signoff/dcr_slice.toml tests/cases/handoff_budget_off.lef func=tests/cases/handoff_budget_off.sdc
 	! python3 scripts/power_ratio.py --idle-dump-log tests/cases/power_idle_slice_clock.log
+	{ ! python3 scripts/spine_units.py tests/cases/spine_units_unknown.v; } 2>&1 | grep '^error: registers that match no unit'
 	python3 tests/cases/slice_view_doctored/doctor.py $(SLICE_LAYOUT)/dcr_slice_slow.lib $(CHECKS)/cases/slice_view_doctored/dcr_slice_slow.lib && { ! $(MAKE) --no-print-directory handoff-slice-views SLICE_VIEW_LIBS=$(CHECKS)/cases/slice_view_doctored SLICE_VIEW_WORK=$(CHECKS)/cases/slice_view_doctored/check SLICE_VIEW_CORNERS=slow SLICE_VIEW_MODES=func SLICE_VIEW_SPEFS=$(SLICE_PARASITICS)/parasitics; } | grep '^outside the bar: func slow st_\* setup'
 	{ ! FLAT_MODE=func FLAT_TOP_SDC=tests/cases/flat_port_margin.sdc TOP_NETLIST=$(TOP_FINAL) TOP_SPEF=$(TOP_LAYOUT)/dcr_top.spef \
 		SLICE_NETLIST=$(SLICE_FINAL) SLICE_SPEF=$(SLICE_FINAL_SPEF) FLAT_REPORT=/dev/null PNR_THREADS=$(THREADS) \
