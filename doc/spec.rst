@@ -462,9 +462,9 @@ requirements state them, and the whole unit's plan grows with the spine.
 ==============  ============  =======  ============  ===================
 level           requirements  plan     synthesized   run
 ==============  ============  =======  ============  ===================
-slice           64,000        64,000   67,277        R14
-spine           30,000        64,000   63,782        R14
-whole unit      286,000       320,000  332,890       R14, four slices
+slice           64,000        64,000   67,277        R16
+spine           30,000        64,000   63,782        R16
+whole unit      286,000       320,000  332,890       R16, four slices
                                                      and the spine
 ==============  ============  =======  ============  ===================
 
@@ -475,37 +475,38 @@ The spine's estimate of 30,000 cells counted a third of them as link
 pipeline flops and left out the write-beat buffers and burst header FIFOs,
 which the credit loop below sizes and which come to 33,395 cells. The
 corrected plan takes every unit at its count in R12 (63,450 cells) and
-rounds up. R14 has 332 cells more, after the register block's handshakes
-were changed for reset release. The spine's cells by unit in R12, without
-the four slice instances:
+rounds up. Release 1.0.1 (R16) has the same 33,163 registers and 332 cells
+more, most of them in the link stages, after the register block's
+handshakes were changed for reset release. The spine's cells by unit in
+R16, without the four slice instances (``make spine-units``):
 
-==================================  =======  =========
-unit (R12)                          cells    registers
-==================================  =======  =========
-write-beat buffers, four            28,600   19,096
-burst header FIFOs, four            4,795    3,032
-link stages, four slices            13,519   5,184
-AXI4 port 0                         3,501    1,453
-AXI4 port 1                         3,512    1,453
-AW order queues, two                343      100
-barrier queue                       3,324    1,343
-command checks                      2,573    824
-dealer and job sender               533      102
-register block                      2,441    542
-clocks and resets                   117      34
-logic shared between units          192      0
-total                               63,450   33,163
-==================================  =======  =========
+==================================  =======  =========  ===========
+unit (R16)                          cells    registers  against R12
+==================================  =======  =========  ===========
+write-beat buffers, four            28,597   19,096     -3
+burst header FIFOs, four            4,784    3,032      -11
+link stages, four slices            13,737   5,184      +218
+AXI4 port 0                         3,513    1,453      +12
+AXI4 port 1                         3,579    1,453      +67
+AW order queues, two                342      100        -1
+barrier queue                       3,372    1,343      +48
+command checks                      2,566    824        -7
+dealer and job sender               533      102        0
+register block                      2,453    542        +12
+clocks and resets                   115      34         -2
+logic shared between units          191      0          -1
+total                               63,782   33,163     +332
+==================================  =======  =========  ===========
 
 The top's netlist is flat. Its registers keep their RTL names and are
-counted by name, each clock gate goes with the registers that it clocks,
-and each logic cell goes with the unit whose registers feed it, or else
-with the unit whose registers it feeds. The last row holds the cells fed
-by several units or by ports alone. A synthesis of the same RTL with these
-units kept as modules (commit 09bf328) gives 64,186 cells, 1.2% more
-because logic no longer merges across their borders, and puts every unit
-of more than 400 cells within 13% of its count here (the order queues
-counted with their ports).
+counted by name, and each clock gate goes with the registers that it
+clocks. A logic cell goes with the unit whose registers feed it. Where
+registers of several units feed it, or only ports do, it goes with the unit
+whose registers it feeds, and the last row holds the cells that are still
+left. A synthesis of the same RTL with these units kept as modules (commit
+09bf328) gives 64,186 cells, 1.2% more because logic no longer merges
+across their borders, and puts every unit of more than 400 cells within
+13% of its count in R12 (the order queues counted with their ports).
 
 Write-beat buffer depth
 '''''''''''''''''''''''
