@@ -160,3 +160,26 @@ every layout figure before routing rests on estimated parasitics.
      - 0
      - 0 (sign-off drc, both levels)
      - slice 62.4%, die 441.8 x 462.8 um
+   * - R15
+     - top
+     - after 3a3ebc7
+     - development build of the hand-off views, the top's slack step of
+       sign-off alone
+     - +7.7 top (sign-off)
+     - 0
+     - +5.4 top (sign-off)
+     - -
+     - not run
+     - as R14
+   * - R16
+     - both
+     - 2c88f20
+     - release 1.0.1 attempt: make signoff and make handoff on a clean
+       checkout (slice SIGNOFF PASS, top SIGNOFF FAIL on one port buffer,
+       flat skew 122.4 ps; hand-off read-back passes)
+     - +8.5 slice, +3.5 top (sign-off)
+     - 0
+     - +7.5 slice, +8.3 top (sign-off)
+     - 0
+     - 0 (sign-off drc, both levels)
+     - as R14
