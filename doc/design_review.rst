@@ -399,9 +399,11 @@ the run that shows it.
        wrapper and through the routed netlist with its parasitics, at
        every corner in both modes, and compares each port group.
      - ``make handoff-slice-views``; a view with one doctored arc in
-       ``tests/cases`` fails it
-     - open: the check is in place, its figures come with the next
-       release run
+       ``tests/cases`` fails it. R15: ``in_*`` input hold 1.5 ps
+       optimistic, from a port buffer 34 um inside whose net the view
+       lumps; the views now carry early pin loads and are written on
+       sign-off's parasitics. R16: every group within -0.4 and +0.1 ps
+     - closed (R16)
    * - H2
      - The scan-output gap (``slice_scan_out`` +19.0 ps, ``scan_out``
        +9.9 ps optimistic in R14) cannot close through the slice's view
@@ -419,8 +421,9 @@ the run that shows it.
        chip, and the read-back's wrapper, derate the macro's delay arcs.
        The read-back bar is 5 ps pessimistic and 1 ps optimistic.
      - R15: both scan output groups within 1 ps at every corner in the
-       functional mode; integration notes, Views
-     - functional mode closed but for five groups (listed); shift open
+       functional mode. R16: every group of both modes within the bar at
+       every corner; integration notes, Views
+     - closed (R16)
    * - H3
      - The top's views were written for the functional mode only, so
        nothing was handed over for scan shift.
@@ -428,6 +431,9 @@ the run that shows it.
      - A view and a budget file for each mode and corner, each in a
        session of its own, read back against sign-off's timing of that
        mode.
-     - R15: written; the shift views hold no arcs for the scan ports and
-       the read-back fails on them
-     - open
+     - R15: written, but the shift budgets of every port behind a clock
+       gate were empty, because the open-source timer passes no edge
+       through a gate whose test enable is held at 1; the budget sessions
+       now hold the flops' enables instead. R16: every shift group within
+       the bar
+     - closed (R16)

@@ -30,9 +30,9 @@ view                               content                                     w
 ``dcr_top.spef``                   extracted parasitics of the top             the top's final stage
 ``dcr_top.func.sdc``,              constraints of each mode                    the final stage, and the slow
 ``dcr_top.shift.sdc``                                                          shift abstract session
-``dcr_slice.*``                    GDS, LEF, one Liberty view a corner,        the slice's final and abstract
-                                   netlists, parasitics, both modes'           stages, and its constraint
-                                   constraints                                 files
+``dcr_slice.*``                    GDS, LEF, one Liberty view a corner on      the slice's final and abstract
+                                   sign-off's parasitics, netlists,            stages, and its constraint
+                                   parasitics, both modes' constraints         files
 ``flat_budgets_func.txt``,         every port budget beside its flat setup     the flat timing check
 ``flat_budgets_shift.txt``         and hold slack, slice ports per instance
 ``power_tt.txt``                   power at TT by level and group, idle and    the power report of the
@@ -78,6 +78,30 @@ has in sign-off. It holds three things:
 
 ``cfg_clk`` ports are timed against a clock that starts at the ``clk`` pin
 with the edges 1, 2 and 5 of ``clk``, as in ``scripts/handoff_wrapper.sdc``.
+
+Each input pin of a view has a capacitance range. Its upper end is the
+whole load of the routed net behind the pin, which the view's setup arcs
+assume. Its lower end is the lumped load that gives a BUFx2 driving the
+pin the same earliest arrival as the routed net does, since the net's
+resistance shields part of its capacitance from the driver. Without it, a
+pin whose first buffer stands far inside reads hold up to 2.5 ps better than
+sign-off (``scan_in`` at the top, ``in_data[252]`` at the slice, whose port
+buffer repair moved 34 um inside). A chip that drives such a pin with a
+much stronger or weaker cell than a BUFx2 sees a different shielding.
+The read-back measures the BUFx2 case only, so for other drivers the hold
+on these pins should be taken from flat timing with ``dcr_top.spef``.
+
+In shift mode the scan enable holds every clock gate open. The open-source
+timer passes no rising edge through a gate whose test enable is held at 1
+by case analysis, so the session that moves the budgets puts the mode's
+constant on the scan flops' enables and the slices' ``scan_en`` pins
+instead, and the gates pass ``clk`` as in sign-off. A chip that times the
+macro in shift mode with the same timer holds ``scan_en`` at 1 at the
+macro's pin, which is outside the gates and does not meet this.
+
+The slice's views, which the top's sign-off reads, are written the same way:
+on the parasitics that sign-off extracts for each corner, and with the
+early pin loads above.
 
 Read-back figures
 ~~~~~~~~~~~~~~~~~
@@ -140,13 +164,50 @@ sign-off's, split into its parts (ps):
      - no derate in the arc, the mean in place of the late arrival
      - 74.2
 
-In R15 every functional group of every corner is within the bar but
-five: ``m1_axi_*`` input hold at slow (-5.1), ``scan_in`` hold at slow and
-typical (+1.8 and +2.4), and ``m0_axi_*`` input setup at typical and fast
-(-5.7 and -6.3). The shift-mode views miss on more: the views hold no arcs
-for the scan ports in shift mode, so the wrapper times none of those
-groups, and the AXI4 and barrier groups differ by up to +8.8 ps. These are
-listed in ``signoff/pending`` (``handoff_timing_views``) and stay open.
+R15 left five functional groups outside the bar and no figure for the
+scan and AXI4-Lite groups in shift mode. The paths gave three more causes:
+
+- ``scan_in`` hold read 1.5 to 2.5 ps better than sign-off, and the
+  slice's ``in_*`` hold 1.5 ps better than its routed netlist. The driver
+  of such a pin sees the routed net's capacitance partly shielded by its
+  resistance, and the view's lumped pin load made it slower. The views now
+  carry the early pin loads described above.
+- In shift mode the budget sessions timed no register behind a clock gate,
+  since the open-source timer passes no rising edge through a gate whose
+  test enable is held at 1. Those ports got no budget, and the register
+  taken for the mean moved to an ungated one, which shifted every other
+  shift budget by up to 11.5 ps. The mode's constant now goes on the
+  flops' enables instead.
+- The ``m0_axi_*`` and ``m1_axi_*`` misses of R15 (up to 6.3 ps
+  pessimistic) were not seen again in the later builds, which placed and
+  routed the top again. Their cause was not found.
+
+Run R16, the release 1.0.1 attempt, reads every group of both modes within
+the bar at every corner. View minus sign-off in the functional mode, in ps (slow / typical
+/ fast):
+
+===============  =====================  =====================
+group            setup                  hold
+===============  =====================  =====================
+m0_axi in        0.0 / +0.1 / +0.1      0.0 / -0.1 / -0.1
+m0_axi out       -0.1 / -0.5 / -0.3     0.0 / 0.0 / -0.1
+m1_axi in        -0.1 / -0.3 / -0.1     0.0 / 0.0 / 0.0
+m1_axi out       -0.4 / -0.7 / -0.5     +0.1 / -0.1 / -0.3
+bar in           -0.2 / +0.1 / 0.0      0.0 / -0.1 / -0.1
+bar out          -0.4 / -0.5 / -0.3     0.0 / 0.0 / -0.1
+s_axil in        -0.2 / 0.0 / -0.1      -3.4 / -0.2 / -0.1
+s_axil out       -0.3 / -0.7 / -0.4     -0.1 / 0.0 / -0.2
+cfg_clk_phase    -0.8 / -0.7 / -0.5     0.0 / 0.0 / -0.1
+scan in          -4.5 / -4.0 / -2.1     -1.0 / -1.4 / -1.2
+scan out         -0.8 / -0.6 / -0.5     -0.1 / -0.1 / -0.2
+slice_scan in    +0.1 / 0.0 / 0.0       -0.1 / -0.1 / 0.0
+slice_scan out   -1.0 / -1.4 / -0.9     -0.7 / -0.3 / -0.1
+===============  =====================  =====================
+
+Shift mode reads the same within 0.2 ps. The reset inputs are not
+compared, since sign-off times them as a path delay without clock latency.
+The slice's views agree with its routed netlist within -0.4 and +0.1 ps on
+every group, corner and mode.
 
 Clocks
 ------
