@@ -314,6 +314,19 @@ Global route ended with two gcell edges one track over their adjusted
 capacity, both with free tracks, and the router finished with no violation.
 The flow gate (``make ci-top-gate``) passes.
 
+The ECO stage does more since R16. The flow's extraction sets no via
+resistance, and its timer read the top's input paths about 5 ps better
+than sign-off, so the stage keeps 10 ps of setup in hand. Hold repair at the
+tree stage works on estimated wires, and on the routed top the barrier
+command inputs kept five hold buffers and 29 ps of hold at FF while they
+missed setup at SS by 3.6 ps in sign-off. The stage takes out the hold
+buffer that costs most at SS for each picosecond of hold on every path
+within the margin (39 in R16), keeping 5 ps of hold, and leaves the buffers
+on port nets in place. Setup repair at global route can take out a port's
+only buffer (``bar_cmd_valid`` in R16), so the stage also puts a buffer back
+at the pin of any port that meets logic. R16's top read +3.5 ps setup and
++8.3 ps hold in sign-off.
+
 The barrier command input was the worst path of the earlier tops. Synthesis
 timed it with ideal clocks, so it built six levels of logic behind the
 port, and after the tree the port lost the derates' share of the clock
