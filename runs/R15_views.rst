@@ -52,3 +52,10 @@ no view figure for those groups in shift, and the AXI4 and barrier groups
 differ by up to +8.8 ps there. The slice's view check was written but has
 not run inside ``make handoff``. The spec's spine cells by unit, the
 release run and the ``tool:`` drop rows wait for the release run.
+
+Correction
+----------
+
+The shift-mode views did hold arcs for the scan and AXI4-Lite ports. What
+was missing were their budgets: the budget sessions timed no register
+behind a clock gate in shift mode (R16 record).
