@@ -580,9 +580,23 @@ and on the workload each buffer held at most its depth less 4 beats. The
 runs with mixed burst lengths took longer (``descriptors`` 13,790 cycles at
 16 beats, 14,126 at 12, 14,688 at 10 and 15,686 at 8).
 
-The buffers are 28,600 of the spine's 63,450 cells. An 8-beat buffer would
-keep the workload's rate with roughly half of them, at that cost to mixed
-traffic. This is an area item for a later release, and the RTL keeps 16.
+The buffers are 28,600 of the spine's 63,450 cells, and an 8-beat buffer
+would keep the workload's rate with roughly half of them. They stay at 16
+beats, for two reasons:
+
+* The depth is bound to the slice's beat credits (``OUT_CREDITS`` in the
+  slice's link output): a buffer smaller than the credit count overflows,
+  since the slice sends every beat that it holds a credit for, and the
+  workload alone filled each buffer to 12 beats. A smaller buffer therefore
+  means fewer credits, which changes the slice, its layout and its sign-off.
+* By the table above, an 8-beat burst behind the other slice's 2-beat
+  metadata burst needs 15 beats, and a raw surface writes its metadata
+  after every group, so a depth of 9 or 8 leaves a raw surface's port idle
+  between bursts. The trial shows the cost on mixed bursts: ``descriptors``
+  took 13,790 cycles at 16 beats and 15,686 at 8.
+
+A smaller buffer stays an area item for a derivative that changes the
+slice, together with its credit count.
 
 Spine
 -----
