@@ -42,10 +42,10 @@ endef
 $(eval $(call top_stage,floorplan,1_floorplan,$(TOP_NETLIST),flow/common/scan_swap.tcl,$(THREADS)))
 $(eval $(call top_stage,pdn,2_pdn,$(TOP_LAYOUT)/1_floorplan.odb,,$(THREADS)))
 $(eval $(call top_stage,place,3_place,$(TOP_LAYOUT)/2_pdn.odb,flow/common/scan_stitch.tcl,$(THREADS)))
-$(eval $(call top_stage,cts,4_cts,$(TOP_LAYOUT)/3_place.odb,flow/common/scan_stitch.tcl flow/top/scan_order.tcl flow/top/clock_balance.tcl,$(THREADS)))
-$(eval $(call top_stage,global_route,5_global_route,$(TOP_LAYOUT)/4_cts.odb,flow/top/clock_balance.tcl,$(THREADS)))
+$(eval $(call top_stage,cts,4_cts,$(TOP_LAYOUT)/3_place.odb,flow/common/scan_stitch.tcl flow/top/scan_order.tcl flow/top/clock_balance.tcl flow/top/port_buffers.tcl,$(THREADS)))
+$(eval $(call top_stage,global_route,5_global_route,$(TOP_LAYOUT)/4_cts.odb,flow/top/clock_balance.tcl flow/top/port_buffers.tcl,$(THREADS)))
 $(eval $(call top_stage,detail_route,6_detail_route,$(TOP_LAYOUT)/5_global_route.odb,flow/top/clock_balance.tcl,$(TOP_ROUTE_THREADS)))
-$(eval $(call top_stage,eco,7_eco,$(TOP_LAYOUT)/6_detail_route.odb,,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_stage,eco,7_eco,$(TOP_LAYOUT)/6_detail_route.odb,flow/top/port_buffers.tcl,$(TOP_ROUTE_THREADS)))
 
 # Each stage also writes its DEF.
 $(TOP_LAYOUT)/%.def: $(TOP_LAYOUT)/%.odb ;
@@ -92,3 +92,25 @@ top-pictures:
 top-route: $(TOP_LAYOUT)/7_eco.odb
 top-gds: $(TOP_GDS)
 top-layout: top-gds
+
+# Floorplan check of the top, on the routed top by default; TOP_CHECK_DEF
+# takes another stage's DEF, such as 3_place.def.
+TOP_CHECK_DEF ?= $(TOP_LAYOUT)/7_eco.def
+.PHONY: top-check
+top-check: $(TOP_CHECK_DEF)
+	TOP_DEF=$(TOP_CHECK_DEF) SLICE_LEF=$(SLICE_LEF) openroad -exit -no_splash -no_init scripts/check_top_floorplan.tcl
+
+# Sign-off's feed points come from the grid stage's bump list.
+# make top-sources writes signoff/dcr_top.sources.toml again, and
+# make check-sources fails when the committed file differs from the one
+# that the current grid stage gives.
+$(TOP_LAYOUT)/dcr_top.sources.toml: $(TOP_LAYOUT)/2_pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(TOP_LAYOUT)/reports/power_sources.txt $@
+
+.PHONY: top-sources check-sources
+top-sources: $(TOP_LAYOUT)/dcr_top.sources.toml
+	cp $< signoff/dcr_top.sources.toml
+
+check-sources: $(TOP_LAYOUT)/dcr_top.sources.toml
+	@cmp -s $< signoff/dcr_top.sources.toml || { echo "signoff/dcr_top.sources.toml differs from the bump list of the grid stage: run make top-sources"; exit 1; }
+	@echo "signoff/dcr_top.sources.toml matches the bump list of the grid stage"

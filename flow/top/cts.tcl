@@ -79,6 +79,9 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -corner fast -group_path_count 5 > $results/reports/cts_hold_before.txt
+source [file dirname [info script]]/port_buffers.tcl
+keep_port_buffers cts
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

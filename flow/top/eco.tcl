@@ -70,10 +70,11 @@ proc on_port_net {name} {
 }
 
 set removed_nets {}
+set kept_hold_buffers {}
 for {set round 0} {$round < 200} {incr round} {
   set candidates {}
   foreach name [hold_buffers_on_failing_paths] {
-    if {[on_port_net $name]} { continue }
+    if {[on_port_net $name] || $name in $kept_hold_buffers} { continue }
     set fast [buffer_delay $name min]
     set slow [buffer_delay $name max]
     set hold [get_property [get_pins $name/Y] slack_min]
@@ -82,7 +83,8 @@ for {set round 0} {$round < 200} {incr round} {
     }
   }
   if {![llength $candidates]} { break }
-  lassign [lindex [lsort -real -decreasing -index 0 $candidates] 0] ratio name slow fast hold
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  lassign [lindex $candidates 0] ratio name slow fast hold
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -91,37 +93,18 @@ for {set round 0} {$round < 200} {incr round} {
   }
   puts [format "eco: hold buffer %s out (%.1f ps slow, %.1f fast, hold slack %.1f)" $name $slow $fast $hold]
   remove_buffers [list $name]
+  if {[$block findInst $name] ne "NULL"} {
+    puts "eco: hold buffer $name could not be taken out, left in place"
+    lappend kept_hold_buffers $name
+  }
 }
 
 # Port buffers
-# Repair at the earlier stages can take out the only buffer between a port
-# and the logic (bar_cmd_valid in one build). Such a port gets a buffer
-# again, placed at its pin. Delay cells count as buffers, and the clock and
-# scan_en, which buffer_ports leaves out as a clock and a constant, are
-# skipped here too.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
-  if {[$bterm getName] in {clk scan_en}} { continue }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} { continue }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set core [$block getCoreArea]
-  set y [um [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]]
-  lappend removed_nets [$net getName]
-  set buffer [insert_buffer -buffer_cell $::platform_port_buffer -net [get_nets [$net getName]] \
-    -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net]
-  puts "eco: port [$bterm getName] had no buffer, one put in ($buffer)"
-  incr port_buffers
-}
-puts "eco: $port_buffers port buffers put in"
+# The earlier stages keep every port buffer (flow/top/port_buffers.tcl);
+# this puts one back at any port that still meets logic, before the last
+# sizing.
+source [file dirname [info script]]/port_buffers.tcl
+lappend removed_nets {*}[keep_port_buffers eco]
 
 repair_timing -setup -sequence size,vt_swap -setup_margin $setup_margin -skip_cell_moves
 detailed_placement

@@ -16,10 +16,14 @@ set slice_width [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
 
 # The edge is a whole number of sites and rows, so that the core does not
-# move when snapped, and the core height a whole number of rows.
+# move when snapped, and the core height a whole number of rows. The
+# slices stand on the south edge of the core and every pin sits under the
+# spine, so there is no band below them. TOP_BAND_HEIGHT (um) draws the
+# earlier outline with a band across the south edge (44 um up to release
+# 1.0.1), for the floorplan check's bad case only.
 set edge 2.7
 set spine_width 125.0
-set band_height 44.0
+set band_height [expr {[info exists ::env(TOP_BAND_HEIGHT)] ? $::env(TOP_BAND_HEIGHT) : 0.0}]
 set channel 5.0
 proc on_grid {value pitch} { return [expr {round($value / $pitch) * $pitch}] }
 proc up_to_grid {value pitch} { return [expr {ceil($value / $pitch - 1e-6) * $pitch}] }
@@ -35,10 +39,11 @@ source $::platform_dir/openRoad/make_tracks.tcl
 # Slices
 # West slices are mirrored so that every pin edge faces the spine. Rows
 # of the slices' own tracks repeat every 0.192 um (M4 and M6), so their
-# lower edges go on that grid. The north slices stand flush with the top
-# of the core and the channel takes what rounding leaves.
+# lower edges go on that grid, the south ones at the first grid line
+# inside the core. The north slices stand flush with the top of the core
+# and the channel takes what rounding leaves.
 set core_top [expr {$die_height - $edge}]
-set south_y [on_grid [expr {$edge + $band_height}] 0.192]
+set south_y [up_to_grid [expr {$edge + $band_height}] 0.192]
 set north_y [expr {floor(($core_top - $slice_height) / 0.192) * 0.192}]
 set channel [expr {$north_y - $south_y - $slice_height}]
 if {$channel > 10.0 || $channel < 2.0} {
@@ -59,9 +64,12 @@ foreach slice [slice_instances] {
 }
 
 # Pin field
-# Every top-level pin is on the south edge under the spine. Manager port 0
-# serves the west slices and goes west of the centre, port 1 east of it,
-# and the narrow ports, scan, resets and clk in between.
+# Every top-level pin is on the south edge under the spine, the only part
+# of that edge whose wires can reach the spine. Manager port 0 serves the
+# west slices and goes west of the centre, port 1 east of it, and the
+# narrow ports, scan, resets and clk in between. Each stretch is as wide as
+# its share of the pins, so that every stretch uses the same share of its
+# places.
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -74,15 +82,16 @@ proc ports_matching {patterns} {
   }
   return $names
 }
-set middle_half 22.0
-set field_half 140.0
+set west_pins [ports_matching {m0_axi_*}]
+set east_pins [ports_matching {m1_axi_*}]
+set middle_pins [ports_matching {bar_* s_axil_* scan_* slice_scan_* rst_n cfg_rst_n cfg_clk_phase clk}]
+set all_pins [expr {[llength $west_pins] + [llength $east_pins] + [llength $middle_pins]}]
+set middle_half [expr {$spine_width * [llength $middle_pins] / $all_pins / 2.0}]
 set middle_left [expr {$spine_center - $middle_half}]
 set middle_right [expr {$spine_center + $middle_half}]
-set_io_pin_constraint -pin_names [ports_matching {m0_axi_*}] \
-  -region bottom:[expr {$spine_center - $field_half}]-$middle_left
-set_io_pin_constraint -pin_names [ports_matching {m1_axi_*}] \
-  -region bottom:$middle_right-[expr {$spine_center + $field_half}]
-set_io_pin_constraint -pin_names [ports_matching {bar_* s_axil_* scan_* slice_scan_* rst_n cfg_rst_n cfg_clk_phase}] \
+set_io_pin_constraint -pin_names $west_pins -region bottom:$spine_left-$middle_left
+set_io_pin_constraint -pin_names $east_pins -region bottom:$middle_right-$spine_right
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $middle_pins clk] \
   -region bottom:$middle_left-$middle_right
 set_io_pin_constraint -pin_names clk \
   -region bottom:[expr {$spine_center - 1.0}]-[expr {$spine_center + 1.0}]

@@ -27,7 +27,11 @@ foreach slice [slice_instances] {
 }
 
 # The setup repair aims 10 ps past zero, because the second global route
-# and the extraction move the slack by a few ps either way.
+# and the extraction move the slack by a few ps either way. Port buffers
+# stay (flow/top/port_buffers.tcl).
+source [file dirname [info script]]/port_buffers.tcl
+keep_port_buffers global_route
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -39,7 +43,9 @@ estimate_parasitics -global_routing
 # Spine cut
 # Every route guide on M5 or M7 that crosses a horizontal line through the
 # spine counts as one wire through that cut, against the tracks of the
-# spine's width on that layer.
+# spine's width on that layer. The cuts are the south slices' lower edge,
+# where the pin field escapes into the spine, 20 um above it, their clock
+# pins and the channel between stacked slices.
 set block [ord::get_db_block]
 proc center_of {iterm} {
   set box [$iterm getBBox]
@@ -47,7 +53,7 @@ proc center_of {iterm} {
 }
 set west_edge 0
 set east_edge [[$block getDieArea] xMax]
-set band_top [[$block getDieArea] yMax]
+set south_bottom [[$block getDieArea] yMax]
 set north_bottom 0
 foreach slice [slice_instances] {
   set box [$slice getBBox]
@@ -56,13 +62,14 @@ foreach slice [slice_instances] {
   } else {
     set east_edge [expr {min($east_edge, [$box xMin])}]
   }
-  set band_top [expr {min($band_top, [$box yMin])}]
+  set south_bottom [expr {min($south_bottom, [$box yMin])}]
   set north_bottom [expr {max($north_bottom, [$box yMin])}]
 }
 set south_clock [tcl::mathfunc::min {*}[lmap slice [slice_instances] {
   lindex [center_of [$slice findITerm clk]] 1
 }]]
-set cuts [list band_top $band_top south_pins $south_clock \
+set cuts [list pin_field [expr {$south_bottom + [dbu 0.5]}] \
+  pin_escape [expr {$south_bottom + [dbu 20.0]}] south_pins $south_clock \
   channel [expr {$north_bottom - [dbu 2.0]}]]
 
 set tech [[ord::get_db] getTech]

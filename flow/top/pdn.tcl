@@ -43,8 +43,11 @@ pdngen
 
 # Bumps
 # VDD and VSS bumps alternate along rows 50 um apart, each rail's bumps
-# 50 um apart in the row, each on an M9 strap of its rail. Every bump is
-# given to the drop analysis as points along its strap under a 16 um pad.
+# 50 um apart in the row, and the pattern shifts by one bump from row to
+# row. The grid takes as many rows and columns as fit with at least 12.5 um
+# (half a bump step) from the die's edges, and is centred on the die. Each
+# bump sits on the nearest M9 strap of its rail and is given to the drop
+# analysis as points along that strap under a 16 um pad.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -70,22 +73,36 @@ proc nearest {values target} {
   return $best
 }
 
-set bump_pitch 50.0
+set row_pitch 50.0
+set bump_step [expr {$row_pitch / 2.0}]
+set edge_clearance [expr {$bump_step / 2.0}]
+set rows [expr {int(floor(($die_height - 2 * $edge_clearance) / $row_pitch)) + 1}]
+set columns [expr {int(floor(($die_width - 2 * $edge_clearance) / $bump_step)) + 1}]
+set y0 [expr {($die_height - ($rows - 1) * $row_pitch) / 2.0}]
+set x0 [expr {($die_width - ($columns - 1) * $bump_step) / 2.0}]
 set sources [open $results/reports/power_sources.txt w]
-set row 0
-for {set y [expr {$bump_pitch / 2.0}]} {$y < $die_height - 8.0} {set y [expr {$y + $bump_pitch}]} {
-  set column 0
-  for {set x [expr {$bump_pitch / 4.0}]} {$x < $die_width - 8.0} {set x [expr {$x + $bump_pitch / 2.0}]} {
+set bump_report [open $results/reports/bumps.txt w]
+set counts {VDD 0 VSS 0}
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {$y0 + $row * $row_pitch}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$x0 + $column * $bump_step}]
     set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    dict incr counts $net_name
     set strap [nearest [dict get $strap_x $net_name] $x]
     foreach dy {-7.5 -2.5 2.5 7.5} {
       puts $sources [format "%s M9 %.3f %.3f" $net_name $strap [expr {$y + $dy}]]
     }
-    incr column
   }
-  incr row
 }
 close $sources
+puts $bump_report [format "die %.3f x %.3f um" $die_width $die_height]
+puts $bump_report [format "rows %d, %.1f um apart, first at y %.3f um" $rows $row_pitch $y0]
+puts $bump_report [format "columns %d, %.1f um apart, first at x %.3f um (before snapping to a strap)" \
+  $columns $bump_step $x0]
+puts $bump_report [format "bumps %d: VDD %d, VSS %d" [expr {$rows * $columns}] \
+  [dict get $counts VDD] [dict get $counts VSS]]
+close $bump_report
 
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -dont_require_terminals \
