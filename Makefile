@@ -226,6 +226,7 @@ check-cases: $(TOP_FINAL) $(SLICE_FINAL)
 	! python3 scripts/check_size.py slice tests/cases/size_over.v
 	! python3 scripts/scan_shift.py slice tests/cases/scan_gate_unjoined.v --work $(CHECKS)/cases
 	! TOP_DEF=tests/cases/channels_wide.def SLICE_LEF=tests/cases/channels_slice.lef tools/pnr_script.sh scripts/check_channels.tcl
+	! TOP_DEF=tests/cases/top_floorplan_band.def SLICE_LEF=tests/cases/top_floorplan_slice.lef openroad -exit -no_splash -no_init scripts/check_top_floorplan.tcl
 	! python3 scripts/power_ratio.py --reports tests/cases/power_idle_clocks_on.json tests/cases/power_workload.json
 	! python3 scripts/ir_check.py --voltages tests/cases/ir_slice_over --slice-ir tests/cases/ir_slice_over/slice
 	! python3 scripts/ir_check.py --voltages tests/cases/ir_top_over --slice-ir tests/cases/ir_top_over/slice
@@ -277,7 +278,7 @@ signoff:
 ci:
 	scripts/ci.sh
 
-.PHONY: ci-slice-function ci-top-function ci-slice-gate ci-top-gate ci-slice-early ci-top-early ci-slice-floorplan
+.PHONY: ci-slice-function ci-top-function ci-slice-gate ci-top-gate ci-slice-early ci-top-early ci-slice-floorplan ci-top-floorplan
 CI_FUNCTION := lock,design,bench,mutants
 
 ci-slice-function:
@@ -304,3 +305,5 @@ ci-top-early: $(TOP_LAYOUT)/3_place.def
 	signoff run signoff/dcr_top.toml --early $(TOP_LAYOUT)/3_place.def
 
 ci-slice-floorplan: slice-check
+
+ci-top-floorplan: top-check

@@ -48,6 +48,7 @@ step top-layout make layout-top
 step top-gate make ci-top-gate
 step top-early make ci-top-early
 step top-channels make check-channels
+step top-floorplan make ci-top-floorplan
 
 # Register block across reset release, proved
 step regs-formal make formal-regs

@@ -61,6 +61,8 @@ step channels make check-channels
 step flat-timing make check-flat
 step idle-power make check-power
 step floorplan make slice-check
+step top-floorplan make top-check
+step power-sources make check-sources
 step ir-drop make check-ir
 
 wait_step top-signoff $top_signoff build/signoff/dcr_top.log
