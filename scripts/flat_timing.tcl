@@ -343,6 +343,21 @@ proc worst_port {arguments} {
 # A path from a top port through a slice counts both as a boundary path and
 # as a top port path.
 set flat_classes [list all {all paths} register {register to register}]
+# The enables of the slices' root clock gates have the period less the
+# insertion below the gate, so they are reported as a class of their own.
+set root_enables {}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[string match {u_clocks.g_slice_gate*u_icg} [get_name $cell]]} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "ENA"} { lappend root_enables $pin }
+    }
+  }
+}
+if {[llength $root_enables] != [llength $flat_slices]} {
+  flunk "[llength $root_enables] root clock gate enables found, expected [llength $flat_slices]"
+} else {
+  lappend flat_classes root_gate {root gate enables}
+}
 foreach slice $flat_slices {
   lappend flat_classes boundary.$slice "boundary $slice"
 }
@@ -355,6 +370,7 @@ foreach {check delay scene} {setup max slow hold min fast} {
     switch -glob $class {
       all { set found [worst $arguments] }
       register { set found [worst_internal $arguments] }
+      root_gate { set found [worst [concat $arguments [list -to $root_enables]]] }
       boundary.* { set found [worst [concat $arguments [list -through [get_pins [lindex [split $class .] 1]/*]]]] }
       top_port { set found [worst_port $arguments] }
     }
