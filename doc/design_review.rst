@@ -437,3 +437,80 @@ the run that shows it.
        now hold the flops' enables instead. R16: every shift group within
        the bar
      - closed (R16)
+
+Area review
+-----------
+
+Before release 1.1 the plan to take the empty band off the top's south edge
+was read against the pin field, the power grid, the write-beat buffers and
+what release 1.0.1 left listed. Each row keeps the failing case, the fix
+and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - A1
+     - A write-beat buffer smaller than the slice's 16 beat credits
+       overflows: the slice sends every beat that it holds a credit for,
+       and on the workload each buffer held 12 beats (``make
+       bench-beats``). Fewer credits change the slice's link output, so a
+       smaller buffer is a slice change.
+     - high
+     - The buffers stay at 16 beats in this release; the item stays listed
+       for a derivative that changes the slice with its credit count
+       (specification, Sizing parameter).
+     - ``make bench-beats`` (commit 09bf328): 12 beats held on the
+       workload
+     - closed (no change)
+   * - A2
+     - By the specification's own depth table, an 8-beat burst behind the
+       other slice's 2-beat metadata burst needs 15 beats, and a raw
+       surface writes its metadata after every group, so a depth of 9
+       cannot keep a raw surface's port busy.
+     - medium
+     - As A1: 16 beats stay. The trial's cost on mixed bursts is in the
+       specification: ``descriptors`` 13,790 cycles at 16 beats, 15,686
+       at 8.
+     - trial on a copy of commit 09bf328
+     - closed (no change)
+   * - A3
+     - Without the band, all 1,752 pins sit under the 125 um spine and
+       use about 77% of its pin places at two tracks, against 32% to 45%
+       before, and they escape into the end of the spine where the north
+       slices' links arrive. The spine's cut counts alone cannot judge a
+       narrower spine.
+     - medium
+     - The spine stays 125 um. The pin field is judged at global route by
+       the cut through the pin field and 20 um above it, the congestion
+       report and the picture; the floorplan check holds the outline and
+       the pin places.
+     - ``make top-check``; ``reports/spine_cut.txt`` of the release run
+     - open
+   * - A4
+     - A die about 419 um tall holds 8 bump rows at the 50 um pitch
+       instead of 9, while the top's own nodes already read 1.74% of
+       their 2% share (R14).
+     - medium
+     - The grid stage centres as many rows and columns as fit on the die
+       and writes the bump list; sign-off's feed points are generated from
+       it, and ``make check-sources`` fails on a stale copy. ``make
+       check-ir`` holds the top's nodes to 2% and both levels to 3%.
+     - ``make check-ir`` in the release run
+     - open
+   * - A5
+     - The read-back bar of this release must follow what release 1.0.1
+       left listed: a group that 1.0.1 left outside the bar may stay
+       outside, no further from sign-off; any other group outside the bar
+       fails.
+     - low
+     - R16 left no group outside the bar, so the release run of 1.1 must
+       read back every group within 5 ps pessimistic and 1 ps optimistic.
+     - ``make handoff`` in the release run
+     - open

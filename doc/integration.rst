@@ -238,6 +238,28 @@ AXI4-Lite port, so the register master must be reset with it. Either reset
 may be asserted alone; the specification (Clocks and resets) and the
 interface say what each does.
 
+Outline and pins
+----------------
+
+From release 1.1 the macro is 441.774 x 418.770 um (185,002 um2; release
+1.0.1 was 441.774 x 462.780 um). Its four slices fill the die's corners,
+and every signal pin is on the south edge under the spine, between
+x = 158.382 and 283.392 um, on M5 and M7 at two tracks or more apart:
+
+=======================================  ========================  ======
+pins                                     x on the south edge (um)  count
+=======================================  ========================  ======
+``m0_axi_*``                             158.4 to 208.2            698
+``bar_*``, ``s_axil_*``, scan, resets,   208.2 to 233.6            356
+``cfg_clk_phase``; ``clk`` at 220.9
+``m1_axi_*``                             233.6 to 283.4            698
+=======================================  ========================  ======
+
+Each pin's exact place is in the LEF of the hand-off. The chip's wires reach
+the pins from the south; the macro routes signals up to M7 and uses M8 and
+M9 for its power mesh alone, and the LEF's obstructions give what it
+blocks.
+
 Port timing
 -----------
 
@@ -264,8 +286,13 @@ Power
 -----
 
 The unit has one rail pair, VDD and VSS at 0.7 V. The grid ends in M8 and
-M9 straps, and the chip's bumps land on the M9 straps in rows 50 um apart
-(positions in the sign-off configuration of the top, ``power.sources``).
+M9 straps, and the chip's bumps land on the M9 straps. From release 1.1 the
+grid has 8 rows of 17 bumps, 136 in all (68 VDD, 68 VSS), centred on the
+die: rows 50 um apart from y = 34.385 um, bumps 25 um apart along a row
+from x = 20.887 um, VDD and VSS alternating along each row and from row to
+row, each on the nearest M9 strap of its rail (release 1.0.1: 9 rows, 77
+VDD and 76 VSS). The positions are in the sign-off configuration of the
+top, ``power.sources``, generated from the grid stage's bump list.
 The static drop limit of 3% a rail is shared as 2% for the top and 1% inside
 a slice.
 
@@ -307,10 +334,9 @@ Open items
 The pending list of the release names each open item with its figure:
 
 * Sign-off's drop analysis of the top draws each slice's whole current at
-  one node and reads 2.76% there. The project's own analysis, with each
-  slice's current on its power pins, reads at most 1.38% (VDD) and 1.73%
-  (VSS) from bump to slice pin including the slice's own drop, against
-  3%, and 1.74% at the top's own nodes, against 2% (R14).
-* The timing views differ from sign-off on the port groups above.
-* Three mutants of the top's draw survive with no test and no proof.
-* The south band under the slices holds no cells, about 6.8% of the die.
+  one node and reads 2.88% (VDD) and 3.05% (VSS) there. The project's own
+  analysis, with each slice's current on its power pins, reads at most
+  1.38% (VDD) and 1.51% (VSS) from bump to slice pin including the slice's
+  own drop, against 3%, and 1.85% and 1.60% at the top's own nodes, against
+  2% (R17).
+* Two mutants of the top's draw survive with no test and no proof.
