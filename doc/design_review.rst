@@ -491,8 +491,11 @@ and the run that shows it.
        the cut through the pin field and 20 um above it, the congestion
        report and the picture; the floorplan check holds the outline and
        the pin places.
-     - ``make top-check``; ``reports/spine_cut.txt`` of the release run
-     - open
+     - ``make top-check``; ``reports/spine_cut.txt`` of the release run.
+       R17: 77% of the places used, the cuts through the pin field and
+       20 um above it at most 41.7% (M5), no congested gcell within 150 um
+       of the south edge, no router violation
+     - closed (R17)
    * - A4
      - A die about 419 um tall holds 8 bump rows at the 50 um pitch
        instead of 9, while the top's own nodes already read 1.74% of
@@ -502,8 +505,10 @@ and the run that shows it.
        and writes the bump list; sign-off's feed points are generated from
        it, and ``make check-sources`` fails on a stale copy. ``make
        check-ir`` holds the top's nodes to 2% and both levels to 3%.
-     - ``make check-ir`` in the release run
-     - open
+     - ``make check-ir`` in the release run. R17: 8 rows of 17 bumps;
+       the top's own nodes 1.85% (VDD) and 1.60% (VSS), both levels at
+       most 1.38% and 1.51%
+     - closed (R17)
    * - A5
      - The read-back bar of this release must follow what release 1.0.1
        left listed: a group that 1.0.1 left outside the bar may stay
@@ -512,5 +517,7 @@ and the run that shows it.
      - low
      - R16 left no group outside the bar, so the release run of 1.1 must
        read back every group within 5 ps pessimistic and 1 ps optimistic.
-     - ``make handoff`` in the release run
+     - ``make handoff`` in the release run. R17: nine input groups 5.0 to
+       12.2 ps pessimistic at the slow and typical corners
+       (``handoff_timing_views``)
      - open

@@ -182,6 +182,16 @@ scan and AXI4-Lite groups in shift mode. The paths gave three more causes:
   pessimistic) were not seen again in the later builds, which placed and
   routed the top again. Their cause was not found.
 
+The views of the outline without the band (run R17, release 1.1 not made)
+read nine input groups more than 5 ps below sign-off, so an integrator
+timing with them loses that much slack for nothing on those ports:
+``m0_axi_*`` input hold by 12.2 ps at the slow corner and 7.2 ps at the
+typical one, ``m1_axi_*`` and ``bar_*`` input hold by 5.0 and 5.3 ps at the
+slow corner and ``s_axil_*`` input setup by 7.7 ps there, in both modes. At
+the fast corner every input hold group is within 2.2 ps, and no group reads
+better than sign-off. The path split of the worst port is in the run's
+record; the cause is open.
+
 Run R16, the release 1.0.1 attempt, reads every group of both modes within
 the bar at every corner. View minus sign-off in the functional mode, in ps (slow / typical
 / fast):
@@ -340,3 +350,5 @@ The pending list of the release names each open item with its figure:
   own drop, against 3%, and 1.85% and 1.60% at the top's own nodes, against
   2% (R17).
 * Two mutants of the top's draw survive with no test and no proof.
+* The top's views of R17 read nine input groups 5.0 to 12.2 ps pessimistic
+  (Views).

@@ -2,14 +2,19 @@ Top-level floorplan
 ===================
 
 ``dcr_top`` is four copies of the hardened slice in two columns, with the
-spine between them and a band across the south edge. The west slices
-(``u_slice_sw``, ``u_slice_nw``) are mirrored (MY) and the east slices
-(``u_slice_se``, ``u_slice_ne``) stand in R0, so that every slice's pin edge
-faces the spine. The north slices stand directly over the south ones. Every
-top-level pin is on the south edge, at the south end of the spine. The
-scripts are in ``flow/top/`` and the make rules in ``flow/top.mk``. Every
-size below is computed by ``flow/top/floorplan.tcl`` from the slice's LEF, so
-the die follows the real slice outline.
+spine between them. The west slices (``u_slice_sw``, ``u_slice_nw``) are
+mirrored (MY) and the east slices (``u_slice_se``, ``u_slice_ne``) stand in
+R0, so that every slice's pin edge faces the spine. The south slices stand
+on the south edge of the core and the north slices directly over them.
+Every top-level pin is on the south edge under the spine. The scripts are
+in ``flow/top/`` and the make rules in ``flow/top.mk``. Every size below is
+computed by ``flow/top/floorplan.tcl`` from the slice's LEF, so the die
+follows the real slice outline.
+
+Up to release 1.0.1 a band 44 um tall ran across the south edge under the
+slices for the pin field and the port logic. The placer left its parts
+under the slices empty, about 13,900 um2 or 6.8% of the die (Design
+review, C7), so release 1.1 takes it off (Design review, A3).
 
 .. image:: pictures/top_floorplan.png
    :width: 60%
@@ -21,29 +26,34 @@ Outline
 item                          size (um)         reason
 ============================  ================  ======================================
 slice                         155.682 x 204.12  routed slice's LEF
-spine                         125               worst cut, see below
+spine                         125               worst cut and the pin field, see below
 edge (die to core)            2.7               whole number of sites and rows
-south band                    44                AXI4 ports, barrier queue, registers
-channel between slices        5.16              spacing of the abstracts, see below
-die                           441.774 x 462.78
+channel between slices        4.776             spacing of the abstracts, see below
+die                           441.774 x 418.77  185,002 um2 (release 1.0.1: 204,444)
 ============================  ================  ======================================
 
 The die width is two slices, the spine and two edges, rounded up to the site
 width of 0.054 um (2 x 155.682 + 125 = 436.364, which rounds to 436.374). The
-height is the band, two slices, the channel and two edges, rounded up to the
-row height of 0.27 um (44 + 2 x 204.12 + 5 = 457.24, which rounds to
-457.38). The north slices stand
-flush with the top of the core, and the slices' lower edges sit on a 0.192 um
-grid (the common pitch of M4 and M6), so the channel takes what that rounding
-leaves. The south slices stand at y = 46.656 um and the north ones at
-255.936 um. The floorplan stops with an error if the channel falls outside 2 to
-10 um.
+height is two slices, the channel and two edges, rounded up to the row
+height of 0.27 um (2 x 204.12 + 5 = 413.24, which rounds to 413.37). The
+slices' lower edges sit on a 0.192 um grid (the common pitch of M4 and M6):
+the south slices at the first grid line inside the core (y = 2.88 um) and
+the north ones as high as the core allows (y = 211.776 um), so the channel
+takes what that rounding leaves. The floorplan stops with an error if the
+channel falls outside 2 to 10 um.
+
+``make top-check`` holds a placed or routed top to this outline: the die
+at most 186,000 um2, the spine at most 125 um, the slices against the
+core's edges in their orientations, the channel, every port under the
+spine on M5 or M7 at two tracks or more, the four link regions and no
+signal wire above M7. It fails on the outline of release 1.0.1 (a case in
+``tests/cases``).
 
 Spine width
 ~~~~~~~~~~~
 
-The spine is widest where it leaves the south band, because every link
-crosses that line: the north slices' links run past the south slices, and
+The spine is busiest where the south slices' pin fields begin, because every
+link crosses that line: the north slices' links run past the south slices, and
 the south slices' links run down from their pin fields. The routed slice is
 larger than planned, but its port list is not, so the width stays. A slice
 has 684 ports, so 4 x 684 = 2,736 signals cross the cut. They run north and south,
@@ -55,52 +65,64 @@ about 4% and M7 at about 13% of their tracks), for the local wiring of the
 link stages and for detours.
 
 Global route confirms the width. The flow counts the route guides on M5 and
-M7 that cross three horizontal lines through the spine and writes
-``reports/spine_cut.txt``. In the closure run (see Status) the guides
-used:
+M7 that cross four horizontal lines through the spine and writes
+``reports/spine_cut.txt``: the south slices' lower edge, where the pin field
+enters the spine, 20 um above it, the south slices' clock pins and the
+channel between stacked slices. In run R17 the guides used:
 
 ============================  =====  =====
 cut                           M5     M7
 ============================  =====  =====
-top of the south band         42.2%  36.0%
-south slices' clock pins      44.7%  37.6%
-channel between slices        29.9%  26.6%
+pin field (y = 3.4 um)        20.9%  29.6%
+20 um above it                41.7%  36.1%
+south slices' clock pins      32.3%  32.4%
+channel between slices        47.2%  40.7%
 ============================  =====  =====
 
 The router also carries north-south wires on M3, which the estimate leaves
-out, so the spine has margin at 125 um. The slice's pins lie between 29 and
-176 um up its edge, so the busiest cut is now at the south slices' pin
-fields rather than at the band.
+out. A spine narrower than 125 um would not hold the pin field (below), so
+the width stays although every cut is under 60%.
 
 Channel between stacked slices
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No slice has a pin on its north or south edge, and the top routes nothing
 through the channel below M7. The channel only separates the two abstracts'
-edge shapes, so it is kept small (5.16 um, under the 10 um limit). The tap
+edge shapes, so it is kept small (4.78 um, under the 10 um limit). The tap
 halo removes every row in it, since rows that short would get no tap cell.
 
-South band and pin field
-~~~~~~~~~~~~~~~~~~~~~~~~
+Pin field
+~~~~~~~~~
 
-The top has 1,752 pins. They sit on the south edge on M5 and M7 with at
-least two tracks between pins, 0.096 um on M5 and 0.128 um on M7, which is
-18.2 pins a micron, so 96 um would hold them all. The field is 280 um wide,
-centred on the spine, and each interface has its own stretch in the order of
+The top has 1,752 pins. They sit on the south edge under the spine, the
+only part of that edge whose wires reach the spine without crossing a
+slice, on M5 and M7 with at least two tracks between pins, 0.096 um on M5
+and 0.128 um on M7. That is 18.2 pins a micron, so 96 um would hold them
+all, and the 125 um spine has 2,279 places, 77% of them used (release
+1.0.1: a 280 um field under the band, 32% to 45% used). A spine narrower
+than 125 um would leave too few places once the straps take theirs. Each
+interface has a stretch as wide as its share of the pins, in the order of
 the data flow:
 
 ============================  =====  ===============  =====================
 interface                     pins   stretch (um)     share of its places
 ============================  =====  ===============  =====================
-``m0_axi_*`` (west slices)    698    118, west        32%
-barrier, register, scan,      356    44, centre       45%
+``m0_axi_*`` (west slices)    698    49.8, west       77%
+barrier, register, scan,      356    25.4, centre     77%
 clock and reset ports
-``m1_axi_*`` (east slices)    698    118, east        32%
+``m1_axi_*`` (east slices)    698    49.8, east       77%
 ============================  =====  ===============  =====================
 
-``clk`` sits at the centre. The band is 44 um tall and spans the die, but
-the placer keeps the port logic in the spine above the pin field and leaves
-the band under the slices nearly empty (see the placement picture).
+``clk`` sits at the centre. The pins escape north into the south end of
+the spine, where the port logic stands and the north slices' links arrive.
+Global route judges that escape by the two lowest cuts above, by its
+congestion report and by the picture: in run R17 the second global route ends with 6 gcell edges one
+track over their adjusted capacity, all with free tracks, none of them
+within 150 um of the south edge (they lie beside the east link strips at
+y = 153 to 163 um and above the channel at y = 222 to 226 um), and no part
+of the die above 100% of what detailed routing can fill. The detailed
+router then finished with no violation. The fallback, a band only as tall
+as the pin escape needs, was not needed.
 
 Link regions
 ------------
@@ -126,8 +148,8 @@ Power grid
 layer      width (um)         pitch a rail (um)  role
 =========  =================  =================  ==================================
 M1, M2     0.018              0.54               rails along the rows
-M5         0.12               10.8               spine and band, over the rails
-M6         0.288              10.8               spine and band, joins M5 to M7
+M5         0.12               10.8               spine, over the rails
+M6         0.288              10.8               spine, joins M5 to M7
 M7         0.544              10.8               whole die, joins the slices' M6 pins
 M8         1.6                10.0               mesh
 M9         1.6                10.0               mesh, fed by the bumps
@@ -145,11 +167,27 @@ Bumps
 
 Bumps stand in rows 50 um apart. Along a row VDD and VSS alternate every
 25 um, so each rail's bumps are 50 um apart, and the pattern shifts by one
-bump from row to row. Each bump lands on the nearest M9 strap of its rail,
-and the drop analysis is fed at four points along that strap under a 16 um
-pad. The grid stage writes the points to ``reports/power_sources.txt``
-(9 rows of 17 bumps on the 441.8 x 462.8 um die, 77 VDD and 76 VSS
-bumps), ready for the sign-off configuration's ``power.sources``.
+bump from row to row. The grid stage takes as many rows and columns as fit
+with at least 12.5 um between a bump's centre and the die's edge, and
+centres them on the die:
+
+=====================  ==============================  ==========================
+item                   release 1.1 (441.8 x 418.8 um)  release 1.0.1 (441.8 x 462.8)
+=====================  ==============================  ==========================
+rows                   8, first at y = 34.385 um       9, first at y = 25 um
+columns                17, first at x = 20.887 um      17, first at x = 12.5 um
+bumps                  136: 68 VDD, 68 VSS             153: 77 VDD, 76 VSS
+die area a bump        1,360 um2                       1,336 um2
+=====================  ==============================  ==========================
+
+The pitch stays at 50 um, so the shorter die loses a row, and each bump
+serves nearly the same area as before. Each bump lands on the nearest M9
+strap of its rail, and the drop analysis is fed at four points along that
+strap under a 16 um pad. The grid stage writes the bumps to
+``reports/bumps.txt`` and the points to ``reports/power_sources.txt``;
+``make top-sources`` turns them into the sign-off configuration's
+``power.sources`` (``signoff/dcr_top.sources.toml``), and ``make
+check-sources`` fails when that file differs from the grid stage's list.
 
 Drop share
 ~~~~~~~~~~
@@ -163,9 +201,12 @@ about 1.7 W/mm2 (an estimate until the slices' power is known) that is
 sheet of 2.5 ohm a square for one rail, and the drop from a 16 um pad to the
 edge of its cell is about I R ln(a / 2r) / 2 pi = 2.7 mV (0.4%). M8 halves
 that, and M7 and the vias add their share. With the workload's power, the
-top's own nodes read 1.74% (VDD) and 1.56% (VSS), and from a bump to a
-slice's pins plus the slice's own drop at most 1.38% and 1.73% (R14,
-``make check-ir``).
+top's own nodes read 1.85% (VDD) and 1.60% (VSS), and from a bump to a
+slice's pins plus the slice's own drop at most 1.38% and 1.51% (R17,
+``make check-ir``). On the taller die of R14, with 9 rows, the top's own
+nodes read 1.74% and 1.56%: the same power on a smaller die at the same
+bump pitch puts more current through each bump, and the worst node, a
+clock buffer in the spine at (171.5, 161.2) um, lies between two rows.
 
 Clock
 -----
@@ -271,7 +312,11 @@ spread over both levels           74.7               83.7
 
 Flat timing of both routed levels, which reads every register and SRAM
 clock pin of the slices too, gives 109.4 ps (run R10), within the 120 ps
-limit. The slice's SDC sets a nominal source latency at its pin, which
+limit. In R16 it read 122.4 ps, from a port register at 542.4 ps to a north
+slice's SRAM at 664.8 ps. On the outline without the band (R17) the clock
+pin is 44 um nearer every slice, the routed slice pins arrive at 272.9 to
+275.4 ps, the flow's spread over both levels is 68.5 ps (522.9 to
+591.3 ps), and flat timing reads 92.8 ps. The slice's SDC sets a nominal source latency at its pin, which
 moves every arrival in the slice alike and so does not enter its timing.
 
 Scan
@@ -358,13 +403,23 @@ for reset release (Design review, C8). Its sign-off again passed 28
 checks with only the drop open, with +7.7 ps of setup and +5.4 ps of hold,
 and the project's drop check through both levels passes (Drop share).
 
+Run R17, the release 1.1 attempt, built the top on the outline without the band from
+the same netlist and slice. The flow read +3.7 ps of setup and +7.6 ps of
+hold after detailed routing, and +10.5 ps and +7.6 ps after the ECO stage,
+which found every port still buffered. Its sign-off
+passed 28 checks, among them slack (42 of 42 items, +11.7 ps of setup and
++7.2 ps of hold), electrical (every port buffered), drc, lvs and routing,
+with only the drop open as the listed ``tool:`` item (2.88% and 3.05% at
+the node that carries a slice's whole current); the project's drop check
+through both levels passes (Drop share).
+
 .. image:: pictures/top_placed.png
    :width: 45%
 
 .. image:: pictures/top_routed.png
    :width: 45%
 
-The pictures come from run R14: ``top_floorplan.png`` from its
+The pictures come from run R17: ``top_floorplan.png`` from its
 grid stage, ``top_placed.png`` after placement, ``top_global_route.png``
 after global route and ``top_routed.png`` after detailed route, drawn by
 ``make top-pictures``.

@@ -183,3 +183,16 @@ every layout figure before routing rests on estimated parasitics.
      - 0
      - 0 (sign-off drc, both levels)
      - as R14
+   * - R17
+     - both
+     - e9bf90f
+     - release 1.1 attempt: make signoff and make handoff on a clean
+       checkout of the outline without the south band (slice SIGNOFF PASS,
+       top SIGNOFF OPEN on the listed drop rows alone, flat skew 92.8 ps;
+       hand-off read-back fails on nine view groups, pessimistic)
+     - +8.5 slice, +11.7 top (sign-off)
+     - 0
+     - +7.5 slice, +7.2 top (sign-off)
+     - 0 (6 gcell edges one track over, all with free tracks)
+     - 0 (sign-off drc, both levels)
+     - slice 31,778 um2, top 185,002 um2

@@ -22,16 +22,16 @@ dcr_top,bench_idle_write_cycles_m1,0
 dcr_top,bench_pixels_per_cycle,31.752
 dcr_top,bench_workload_end_ns,4650.3
 dcr_top,bench_workload_start_ns,1723.6
-dcr_top,cell_area_um2,17605.8
-dcr_top,core_area_um2,199589
-dcr_top,die_area_um2,204444
+dcr_top,cell_area_um2,17749.4
+dcr_top,core_area_um2,49978.9
+dcr_top,die_area_um2,185002
 dcr_top,excepted_endpoints,64
 dcr_top,exceptions,6
-dcr_top,hold_slack_ns,0.005388
+dcr_top,hold_slack_ns,0.007188
 dcr_top,max_delays_ns,0.709
 dcr_top,period_ns,0.709
-dcr_top,power_mw,306.875
-dcr_top,setup_slack_ns,0.007736
+dcr_top,power_mw,308.651
+dcr_top,setup_slack_ns,0.011675
 dcr_top,synth_cells,63782
 dcr_top,timed_endpoints,138626
-dcr_top,wire_length_um,1.30715e+06
+dcr_top,wire_length_um,1.30219e+06
