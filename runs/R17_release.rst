@@ -204,12 +204,24 @@ edge at 475.7 ps (the reference register's early clock), the port buffer
 (``input343``, BUFx3 SL), four gates and the wires add 132.5 ps, and the
 capture register's late clock (547.7 ps), the uncertainty (8.0 ps) and
 its hold time (5.8 ps) require 561.4 ps, with no common-path credit. The
-view's hold constraint for that pin at SS is 401 to 456 ps over its slew
-table, against the same 475.7 ps budget, and the wrapper reads 34.5 ps.
-The gap shrinks with the corner's delays (-12.2 ps at slow, -7.2 at
-typical, -1.9 at fast), so it scales with a delay rather than being a
-fixed offset. Its cause was not found in this session, and no fix was
-tried: the row ``handoff_timing_views`` is listed again with these
+read-back's wrapper, run again for that port, gives::
+
+    475.71  input external delay (the budget at the clk pin)
+      2.60  m0_axi_wready (in), data arrival 478.31
+     10.17  clk (in), the wrapper's clock at the macro's pin
+      8.00  clock uncertainty
+    425.60  library hold time (the view's arc at 12.1 and 24.9 ps slews)
+            data required 443.77, slack 34.54
+
+Measured from the macro's pins, sign-off's path asks for 413.3 ps: the
+capture register's late clock 537.3 ps after the ``clk`` pin, plus its
+hold time of 5.8 ps, less the early data path of 129.8 ps from the port.
+The view's arc asks for 425.6 ps, 12.3 ps more, which is the whole gap; the
+budget, the pins' slews and the uncertainty agree. The gap shrinks with
+the corner's delays (-12.2 ps at slow, -7.2 at typical, -1.9 at fast), so
+it scales with a delay rather than being a fixed offset. Where inside the
+view's arc the 12.3 ps come from was not found in this session, and no fix
+was tried: the row ``handoff_timing_views`` is listed again with these
 figures.
 
 The views' sizes, from the manifest:
