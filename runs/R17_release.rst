@@ -219,10 +219,21 @@ hold time of 5.8 ps, less the early data path of 129.8 ps from the port.
 The view's arc asks for 425.6 ps, 12.3 ps more, which is the whole gap; the
 budget, the pins' slews and the uncertainty agree. The gap shrinks with
 the corner's delays (-12.2 ps at slow, -7.2 at typical, -1.9 at fast), so
-it scales with a delay rather than being a fixed offset. Where inside the
-view's arc the 12.3 ps come from was not found in this session, and no fix
-was tried: the row ``handoff_timing_views`` is listed again with these
-figures.
+it scales with a delay rather than being a fixed offset. The row
+``handoff_timing_views`` is listed again with these figures.
+
+After the run, the routed top was timed again in the layout tool's own
+timer, in the session that writes the views, on sign-off's parasitics: it
+gives the same path to ``read_select[11]`` with every cell within 0.1 ps of
+sign-off's but the last, an AO32x1 driving the register's D pin, which it
+times at 20.8 ps where sign-off's timer gives 32.9 ps on the same input
+slew (39 ps) and load (0.55 fF). The open-source timer, on the routed DEF
+and the same parasitics, gives 32.9 ps as sign-off does. The 12.1 ps of
+that one arc is the gap in the view. A trial on a copy of this build wrote
+the top's views with the open-source timer instead: it read the same ports
+far better than sign-off (``m0_axi`` input hold +42.4 ps, output hold
++71.7 ps at the slow corner) and gave no figure for the ``cfg_clk`` ports,
+so it was not taken. The views stay written by the layout tool.
 
 The views' sizes, from the manifest:
 
@@ -255,7 +266,10 @@ What was not run or not met
   (VSS, at ``u_slice_se``), from each slice's whole current at one node;
   retried with sign-off 1.6d in this run, with the same cause.
 - The hand-off read-back of the top's views fails on nine input groups
-  (above); the cause was not found and no fix was tried.
+  (above). The cause found after the run is one cell arc that the layout
+  tool's timer, which writes the views, times 12.1 ps faster than
+  sign-off's; the one fix tried (views from the open-source timer) read
+  far optimistic and was not taken.
 - Neither level was run under the release bars, which fail every open
   item, so the top would fail them on the listed drop rows.
 - CI (``.ci/run``) ran on the release commit with an empty HOME and passed
