@@ -190,7 +190,10 @@ typical one, ``m1_axi_*`` and ``bar_*`` input hold by 5.0 and 5.3 ps at the
 slow corner and ``s_axil_*`` input setup by 7.7 ps there, in both modes. At
 the fast corner every input hold group is within 2.2 ps, and no group reads
 better than sign-off. The path split of the worst port is in the run's
-record; the cause is open.
+record: the layout tool's timer, which writes the views, times one cell on
+that path (an AO32x1 into the capture register) 12.1 ps faster than
+sign-off's timer. Until that is mended, the chip may take sign-off's
+figures for these groups from the run's record.
 
 Run R16, the release 1.0.1 attempt, reads every group of both modes within
 the bar at every corner. View minus sign-off in the functional mode, in ps (slow / typical
