@@ -38,13 +38,17 @@ $(SIGNOFF_TOP)/parasitics/%.spef:
 $(SIGNOFF_TOP)/layout/final.odb:
 	@echo "$@ is missing: make handoff reads the top's sign-off run, so make signoff-top comes first"; exit 1
 
+# The layout tool's settings for the views' timing
+VIEW_TIMING_HOOK := tools/hooks/view_timing.tcl
+
 $(TOP_LAYOUT)/abstract_%.hash: $(TOP_LAYOUT)/7_eco.odb FORCE
-	@$(call stamp,flow/common/platform.tcl flow/top/abstract.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_LAYOUT)/7_eco.odb \
+	@$(call stamp,flow/common/platform.tcl flow/top/abstract.tcl flow/common/view_pin_loads.tcl $(VIEW_TIMING_HOOK) \
+		$(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_LAYOUT)/7_eco.odb \
 		$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(call stem_corner,$*)).spef \
 		$(SLICE_LAYOUT)/dcr_slice_$(call stem_corner,$*).lib,abstract $*)
 
 $(TOP_LAYOUT)/dcr_top_%.lib: $(TOP_LAYOUT)/abstract_%.hash
-	$(top_env) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) ABSTRACT_MODE=$(call stem_mode,$*) ABSTRACT_CORNER=$(call stem_corner,$*) \
+	$(top_env) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) ABSTRACT_MODE=$(call stem_mode,$*) ABSTRACT_CORNER=$(call stem_corner,$*) \
 		SLICE_LIB=$(SLICE_LAYOUT)/dcr_slice_$(call stem_corner,$*).lib \
 		SIGNOFF_SPEF=$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(call stem_corner,$*)).spef \
 		$(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) $(PNR) -exit -no_splash -threads $(THREADS) flow/top/abstract.tcl \

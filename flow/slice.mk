@@ -102,7 +102,7 @@ $(SLICE_SIGNOFF_SPEFS) &: $(SLICE_LAYOUT)/parasitics.hash
 SLICE_VIEWS := $(SLICE_LAYOUT)/dcr_slice_slow.lib $(SLICE_LAYOUT)/dcr_slice_typical.lib $(SLICE_LAYOUT)/dcr_slice_fast.lib $(SLICE_LAYOUT)/dcr_slice.lef
 
 $(SLICE_LAYOUT)/abstract_%.hash: $(SLICE_LAYOUT)/9_final.odb $(SLICE_SIGNOFF_SPEFS) FORCE
-	@$(call stamp,$(SLICE_FLOW_FILES) flow/slice/abstract.tcl $(SLICE_SDC) $< $(SLICE_PARASITICS)/parasitics/$(call slice_process,$*).spef,abstract $*)
+	@$(call stamp,$(SLICE_FLOW_FILES) flow/slice/abstract.tcl flow/common/view_pin_loads.tcl $(SLICE_SDC) $< $(SLICE_PARASITICS)/parasitics/$(call slice_process,$*).spef,abstract $*)
 
 $(SLICE_LAYOUT)/dcr_slice_%.lib: $(SLICE_LAYOUT)/abstract_%.hash
 	$(call slice_run,abstract,abstract_$*,$(THREADS),ABSTRACT_CORNER=$* SIGNOFF_SPEF=$(SLICE_PARASITICS)/parasitics/$(call slice_process,$*).spef)

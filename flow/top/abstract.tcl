@@ -39,6 +39,14 @@ set_propagated_clock [all_clocks]
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# Inputs of one gate that carry one signal are timed one by one, as
+# sign-off's timer times them; the tool's hook (VIEW_TIMING_HOOK) sets
+# that. The layout's own stages time them as switching together, which on
+# the early side is faster: an AO32x1 whose A2 and A3 share a net read
+# 12.1 ps faster there than at sign-off (R17), and that arc alone put the
+# view's input hold 12.2 ps below sign-off's.
+source $::env(VIEW_TIMING_HOOK)
+
 write_timing_model -corner $corner -library_name dcr_top_${mode}_$corner $view.lib
 
 if {$corner eq "slow" && $mode eq "func"} {
