@@ -30,7 +30,7 @@ handoff-slice-views: $(SLICE_FINAL) $(SLICE_LAYOUT)/dcr_slice.lef \
 				CHECK_NETLIST=$(SLICE_FINAL) CHECK_SPEF=$$spef \
 				CHECK_LIB=$(SLICE_VIEW_LIBS)/dcr_slice_$$corner.lib CHECK_LEF=$(SLICE_LAYOUT)/dcr_slice.lef \
 				CHECK_WORK=$(SLICE_VIEW_WORK) CHECK_SLACKS=$(SLICE_VIEW_WORK)/slacks_$$stem.tsv \
-				CHECK_PATHS=$(SLICE_VIEW_WORK)/paths_$$stem.rpt PNR_THREADS=$(THREADS) \
+				CHECK_PATHS=$(SLICE_VIEW_WORK)/paths_$$stem.rpt PNR_THREADS=$(THREADS) VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) \
 				tools/pnr_script.sh scripts/slice_view_check.tcl > $(SLICE_VIEW_WORK)/$$stem.log 2>&1 \
 				|| { tail -n 20 $(SLICE_VIEW_WORK)/$$stem.log; status=1; }; \
 			done; \

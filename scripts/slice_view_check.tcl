@@ -123,6 +123,14 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
+# The routed netlist's gates whose inputs carry one signal are timed with
+# those inputs one at a time, as sign-off's timer times them, through the
+# layout tool's view hook (VIEW_TIMING_HOOK). The views are written with
+# the tool's default; on R17's build the port groups read the same either way.
+if {$check_session eq "netlist"} {
+  source $::env(VIEW_TIMING_HOOK)
+}
+
 # Port slacks
 # An input's slack is that of the worst path that starts at it, an
 # output's that of the path that ends at it.
