@@ -355,8 +355,10 @@ fault, the fix, and the test or run that shows it.
      - low
      - None in this release. The top's outline goal is a ceiling, so a
        later release can take a smaller die with another outline.
-     - placement picture of the top
-     - open
+       Release 1.1 stands the slices on the core's south edge and puts
+       every pin under the spine (Area review, A3 and A4).
+     - placement picture of the top; R18: die 185,002 um2 (from 204,444)
+     - closed (R18)
    * - C8
      - The register block's reset and its port gate come from two
        synchronizers of ``cfg_rst_n``, which can release one ``cfg_clk``
@@ -518,6 +520,22 @@ and the run that shows it.
      - R16 left no group outside the bar, so the release run of 1.1 must
        read back every group within 5 ps pessimistic and 1 ps optimistic.
      - ``make handoff`` in the release run. R17: nine input groups 5.0 to
-       12.2 ps pessimistic at the slow and typical corners
-       (``handoff_timing_views``)
-     - open
+       12.2 ps pessimistic at the slow and typical corners, so release 1.1
+       was not made then. R18: every group of both modes within the bar at
+       every corner, worst 2.2 ps pessimistic (A6)
+     - closed (R18)
+   * - A6
+     - The layout tool's timer, which writes the top's views, times two
+       inputs of one gate that carry one signal as switching together,
+       while sign-off's timer takes them one at a time. On the early side
+       that is faster: an AO32x1 with ``A2`` and ``A3`` on one net, last on
+       ``m0_axi_wready``'s worst hold path, read 20.8 ps against 32.9 ps,
+       and the view's input hold 12.2 ps below sign-off (R17).
+     - medium
+     - The views are written with such inputs timed one at a time, through
+       the layout tool's view hook; the layout's own stages keep the
+       default, which is the safe side for hold. The slice's view check
+       times its netlist the same way.
+     - ``make handoff``: on a copy of R17's build every group within
+       2.2 ps; R18, the release run, the same
+     - closed (R18)

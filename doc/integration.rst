@@ -99,9 +99,21 @@ instead, and the gates pass ``clk`` as in sign-off. A chip that times the
 macro in shift mode with the same timer holds ``scan_en`` at 1 at the
 macro's pin, which is outside the gates and does not meet this.
 
+Where two inputs of one gate carry one signal (an AO32x1 with ``A2`` and
+``A3`` on one net, say), the top's views time them one at a time, as
+sign-off's timer does. The layout's own stages time such inputs as
+switching together, which is faster on the early side; views written that
+way read up to 12.2 ps of input hold below sign-off (R17). A chip whose
+timer models inputs that switch together sees the same ports pessimistic
+by about that much at the slow corner, and should take the views as they
+are rather than time the netlist that way.
+
 The slice's views, which the top's sign-off reads, are written the same way:
 on the parasitics that sign-off extracts for each corner, and with the
-early pin loads above.
+early pin loads above. They keep the layout tool's default for inputs on
+one signal; the check that compares them with the routed slice times the
+netlist one input at a time, and its port groups read the same as with the
+default (R17's build).
 
 Read-back figures
 ~~~~~~~~~~~~~~~~~
@@ -182,18 +194,48 @@ scan and AXI4-Lite groups in shift mode. The paths gave three more causes:
   pessimistic) were not seen again in the later builds, which placed and
   routed the top again. Their cause was not found.
 
-The views of the outline without the band (run R17, release 1.1 not made)
-read nine input groups more than 5 ps below sign-off, so an integrator
-timing with them loses that much slack for nothing on those ports:
-``m0_axi_*`` input hold by 12.2 ps at the slow corner and 7.2 ps at the
-typical one, ``m1_axi_*`` and ``bar_*`` input hold by 5.0 and 5.3 ps at the
-slow corner and ``s_axil_*`` input setup by 7.7 ps there, in both modes. At
-the fast corner every input hold group is within 2.2 ps, and no group reads
-better than sign-off. The path split of the worst port is in the run's
-record: the layout tool's timer, which writes the views, times one cell on
-that path (an AO32x1 into the capture register) 12.1 ps faster than
-sign-off's timer. Until that is mended, the chip may take sign-off's
-figures for these groups from the run's record.
+The views of the outline without the band in run R17 (release 1.1 not
+made) read nine input groups more than 5 ps below sign-off: ``m0_axi_*``
+input hold by 12.2 ps at the slow corner and 7.2 ps at the typical one,
+``m1_axi_*`` and ``bar_*`` input hold by 5.0 and 5.3 ps at the slow corner
+and ``s_axil_*`` input setup by 7.7 ps there, in both modes. The path
+split of the worst port (``m0_axi_wready``, in the run's record) put the
+whole gap in one cell, an AO32x1 into the capture register whose ``A2``
+and ``A3`` share a net: the layout tool's timer, which writes the views,
+timed it as two inputs switching together, 20.8 ps against the 32.9 ps
+that sign-off's timer gives it one input at a time. The views are now
+written with such inputs one at a time, and run R18 (release 1.1) reads
+every group within the bar. The R15 misses of ``m0_axi_*`` and
+``m1_axi_*`` above may have had the same cause; that was not checked.
+
+R18, view minus sign-off in the functional mode, in ps (slow / typical /
+fast):
+
+===============  =====================  =====================
+group            setup                  hold
+===============  =====================  =====================
+m0_axi in        -0.3 / -0.1 / +0.1     0.0 / -0.1 / 0.0
+m0_axi out       -0.3 / -0.5 / -0.3     -0.2 / -0.2 / -0.4
+m1_axi in        -0.2 / 0.0 / +0.1      -0.4 / -2.0 / -2.2
+m1_axi out       -0.2 / -0.6 / -0.2     -0.6 / -0.4 / -0.3
+bar in           -0.1 / -0.1 / +0.1     +0.2 / 0.0 / -0.1
+bar out          -0.2 / -0.4 / -0.3     -0.2 / -0.3 / -0.2
+s_axil in        -0.2 / -0.2 / 0.0      +0.2 / -0.1 / -0.1
+s_axil out       -0.4 / -0.6 / -0.4     -0.3 / -0.2 / -0.2
+cfg_clk_phase    -0.5 / -0.6 / -0.4     -0.3 / -0.3 / -0.2
+scan in          0.0 / 0.0 / +0.1       +0.1 / 0.0 / -0.1
+scan out         -0.3 / -0.6 / -0.5     -0.2 / -0.2 / -0.2
+slice_scan in    +0.1 / -0.3 / -0.3     -0.1 / 0.0 / 0.0
+slice_scan out   -0.6 / -0.7 / -0.7     -0.6 / -0.3 / -0.4
+===============  =====================  =====================
+
+Shift mode reads the same groups within 0.1 ps of these. The
+``m1_axi_*`` input hold of 2.0 and 2.2 ps at the typical and fast corners
+read the same in R17, before the change, so it does not come from inputs
+on one signal; its cause was not looked for, since it lies within the
+bar. The reset inputs are not compared, since sign-off times them as a
+path delay without clock latency. The slice's views agree with its routed netlist within -0.4 and
++0.1 ps on every group, corner and mode.
 
 Run R16, the release 1.0.1 attempt, reads every group of both modes within
 the bar at every corner. View minus sign-off in the functional mode, in ps (slow / typical
@@ -351,7 +393,8 @@ The pending list of the release names each open item with its figure:
   analysis, with each slice's current on its power pins, reads at most
   1.38% (VDD) and 1.51% (VSS) from bump to slice pin including the slice's
   own drop, against 3%, and 1.85% and 1.60% at the top's own nodes, against
-  2% (R17).
+  2% (R17 and R18).
 * Two mutants of the top's draw survive with no test and no proof.
-* The top's views of R17 read nine input groups 5.0 to 12.2 ps pessimistic
-  (Views).
+
+The views of release 1.1 (R18) read back within the bar; R17's nine
+pessimistic groups are closed (Views).

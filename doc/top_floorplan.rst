@@ -413,13 +413,18 @@ with only the drop open as the listed ``tool:`` item (2.88% and 3.05% at
 the node that carries a slice's whole current); the project's drop check
 through both levels passes (Drop share).
 
+Run R18, the release 1.1 run, built the same top again from a clean
+checkout of its release commit: its layout databases match R17's byte for
+byte (the routed DEF of both levels), and its sign-off gives the same
+figures. Only the hand-off views changed (integration notes, Views).
+
 .. image:: pictures/top_placed.png
    :width: 45%
 
 .. image:: pictures/top_routed.png
    :width: 45%
 
-The pictures come from run R17: ``top_floorplan.png`` from its
+The pictures come from run R17, whose layout R18 repeats: ``top_floorplan.png`` from its
 grid stage, ``top_placed.png`` after placement, ``top_global_route.png``
 after global route and ``top_routed.png`` after detailed route, drawn by
 ``make top-pictures``.

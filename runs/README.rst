@@ -196,3 +196,17 @@ every layout figure before routing rests on estimated parasitics.
      - 0 (6 gcell edges one track over, all with free tracks)
      - 0 (sign-off drc, both levels)
      - slice 31,778 um2, top 185,002 um2
+   * - R18
+     - both
+     - 5b89a79
+     - release 1.1: make signoff and make handoff on a clean checkout
+       (slice SIGNOFF PASS, top SIGNOFF OPEN on the listed drop rows
+       alone, flat skew 92.8 ps; layouts byte for byte R17's; the views
+       now time a gate's inputs on one signal one at a time and read back
+       within the bar, worst 2.2 ps pessimistic)
+     - +8.5 slice, +11.7 top (sign-off)
+     - 0
+     - +7.5 slice, +7.2 top (sign-off)
+     - 0 (6 gcell edges one track over, all with free tracks)
+     - 0 (sign-off drc, both levels)
+     - slice 31,778 um2, top 185,002 um2
