@@ -8,6 +8,7 @@ module dcr_meta_track (
   input  logic        rst_n,
   input  logic        pin_rst_n,
   input  logic        start,
+  input  logic        job_taken,
 
   // write responses
   input  logic        rsp_valid,
@@ -83,9 +84,11 @@ module dcr_meta_track (
   logic [15:0] burst_head;
   logic        burst_empty;
 
+  // Its depth is the limit of 32 write bursts waiting for responses.
   dcr_slice_fifo #(
-    .WIDTH (16),
-    .DEPTH (32)
+    .WIDTH       (16),
+    .DEPTH       (32),
+    .HEAD_COUNTS (1'b1)
   ) u_burst_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -155,8 +158,7 @@ module dcr_meta_track (
       error        <= 1'b0;
     end else begin
       if (start) begin
-        slot  <= '0;
-        error <= 1'b0;
+        slot <= '0;
       end else if (complete) begin
         slot <= slot + 5'd1;
       end
@@ -175,6 +177,10 @@ module dcr_meta_track (
         end
       end
       color_write <= (complete && gather_dirty && !group_skip) || (byte_ok && gather_dirty && new_word);
+      // Every job clears the flag, an empty one too, as it has no start.
+      if (job_taken) begin
+        error <= 1'b0;
+      end
       if (retire && (head_kind == KIND_DROPPED)) begin
         error <= 1'b1;
       end

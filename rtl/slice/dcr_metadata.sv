@@ -163,6 +163,7 @@ module dcr_metadata (
     .rst_n           (rst_n),
     .pin_rst_n       (pin_rst_n),
     .start           (start),
+    .job_taken       (job_take),
     .rsp_valid       (rsp_valid),
     .rsp_error       (rsp_error),
     .burst_push      (burst_push),

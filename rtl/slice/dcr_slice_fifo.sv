@@ -1,10 +1,14 @@
 // Flop FIFO of the slice control. With HEAD_REGISTER set, the oldest word
 // sits in a register of its own, filled straight from push_data when the
 // FIFO is empty, so readers of the head see a flop and no read multiplexer.
+// Full then counts the array alone, so the FIFO holds DEPTH + 1 words,
+// unless HEAD_COUNTS makes it count the head too, for a queue whose depth is
+// a limit.
 module dcr_slice_fifo #(
   parameter int WIDTH         = 8,
   parameter int DEPTH         = 4,
-  parameter bit HEAD_REGISTER = 1'b1
+  parameter bit HEAD_REGISTER = 1'b1,
+  parameter bit HEAD_COUNTS   = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,6 +30,7 @@ module dcr_slice_fifo #(
   logic                        array_push;
   logic                        array_pop;
   logic                        array_empty;
+  logic                        array_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -33,7 +38,7 @@ module dcr_slice_fifo #(
       read_ptr    <= '0;
       count       <= '0;
       array_empty <= 1'b1;
-      full        <= 1'b0;
+      array_full  <= 1'b0;
     end else begin
       if (array_push) begin
         write_ptr <= write_ptr + 1'b1;
@@ -44,11 +49,11 @@ module dcr_slice_fifo #(
       if (array_push && !array_pop) begin
         count       <= count + 1'b1;
         array_empty <= 1'b0;
-        full        <= (count == (PW + 1)'(DEPTH - 1));
+        array_full  <= (count == (PW + 1)'(DEPTH - 1));
       end else if (array_pop && !array_push) begin
         count       <= count - 1'b1;
         array_empty <= (count == (PW + 1)'(1));
-        full        <= 1'b0;
+        array_full  <= 1'b0;
       end
     end
   end
@@ -88,12 +93,39 @@ module dcr_slice_fifo #(
       end
     end
 
+    if (HEAD_COUNTS) begin : g_total
+
+      logic [PW:0] total;
+      logic        total_full;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          total      <= '0;
+          total_full <= 1'b0;
+        end else if (push && !pop) begin
+          total      <= total + 1'b1;
+          total_full <= (total == (PW + 1)'(DEPTH - 1));
+        end else if (pop && !push) begin
+          total      <= total - 1'b1;
+          total_full <= 1'b0;
+        end
+      end
+
+      assign full = total_full;
+
+    end else begin : g_array_full
+
+      assign full = array_full;
+
+    end
+
   end else begin : g_array
 
     assign array_pop  = pop;
     assign array_push = push;
     assign empty      = array_empty;
     assign head       = storage[read_ptr];
+    assign full       = array_full;
 
   end
 

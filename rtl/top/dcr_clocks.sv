@@ -18,6 +18,7 @@ module dcr_clocks (
   output logic       done_rst_n,
   output logic [1:0] port_rst_n,
   output logic       cfg_rst_n_core,
+  output logic       cfg_open,
   output logic       cfg_rst_n_sync,
   output logic       cfg_rst_n_gate,
   output logic [3:0] slice_clk,
@@ -63,18 +64,32 @@ module dcr_clocks (
     .rst_n_sync (cfg_rst_n_core)
   );
 
-  dcr_reset_sync u_cfg_reset (
-    .clk        (cfg_clk),
-    .rst_n      (cfg_rst_n),
-    .rst_n_sync (cfg_rst_n_sync)
-  );
+  // cfg_rst_n as seen at clk edges
+  // The command port closes on the second stage and the register block
+  // clears on the third, so both move at clk edges and the block clears only
+  // after the port has closed. The command processor is not reset with
+  // cfg_rst_n, so a drop between edges must not reach its handshake.
+  logic [2:0] cfg_hold_q;
 
-  // register port handshake gating, apart from the register block's reset tree
+  always_ff @(posedge clk) begin
+    cfg_hold_q <= {cfg_hold_q[1:0], cfg_rst_n_core};
+  end
+
+  assign cfg_open = cfg_hold_q[1];
+  assign cfg_rst_n_sync = cfg_hold_q[2];
+
+  // Register port gate. The register master is reset with cfg_rst_n, so its
+  // port closes at once, and it opens only after the block's own reset has
+  // come and gone, even for a short pulse.
+  logic cfg_gate_n;
+
   dcr_reset_sync u_cfg_reset_gate (
     .clk        (cfg_clk),
     .rst_n      (cfg_rst_n),
-    .rst_n_sync (cfg_rst_n_gate)
+    .rst_n_sync (cfg_gate_n)
   );
+
+  assign cfg_rst_n_gate = cfg_gate_n && cfg_hold_q[1] && cfg_hold_q[2];
 
   // The spine's own flops take the core reset one cycle after its
   // synchronizer, which keeps their large reset tree off other paths.

@@ -9,7 +9,7 @@ module dcr_queue (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                rst_n_sync,
-  input  logic                cfg_rst_n_core,
+  input  logic                cfg_open,
   input  logic                cfg_ready,
   input  logic                cfg_ready_next,
   input  logic                cfg_edge,
@@ -45,8 +45,8 @@ module dcr_queue (
   // Two equal flops hold the ready state: one drives only the port, the
   // other the internal handshake. cfg_ready changes only on a cfg_clk edge
   // (cfg_edge high in the cycle before), when it takes cfg_ready_next, so the
-  // flops follow it in step. cfg_rst_n_core covers the cycles before the
-  // register block's reset takes effect.
+  // flops follow it in step. cfg_open closes them on a cfg_rst_n before the
+  // register block clears.
   logic       port_ready_q;
   logic       take_ready_q;
   logic       take_open;
@@ -58,16 +58,16 @@ module dcr_queue (
   logic       ready_taken;
   logic       ready_kept;
 
-  assign bar_cmd_ready = port_ready_q && cfg_rst_n_core && rst_n_sync;
-  assign take_open = take_ready_q && cfg_rst_n_core && rst_n_sync;
+  assign bar_cmd_ready = port_ready_q && rst_n_sync;
+  assign take_open = take_ready_q && rst_n_sync;
   assign accept = bar_cmd_valid && take_open;
 
   // Both next states come from flops, and bar_cmd_valid only picks one.
   assign held_kept = held_q - {2'd0, pop};
   assign held_taken = held_kept + 3'd1;
   assign cfg_ready_after = cfg_edge ? cfg_ready_next : cfg_ready;
-  assign ready_taken = (held_kept != 3'd3) && cfg_ready_after;
-  assign ready_kept = (held_kept != 3'd4) && cfg_ready_after;
+  assign ready_taken = (held_kept != 3'd3) && cfg_ready_after && cfg_open;
+  assign ready_kept = (held_kept != 3'd4) && cfg_ready_after && cfg_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -125,6 +125,7 @@ module dcr_top (
   logic       done_rst_n;
   logic [1:0] port_rst_n;
   logic       cfg_rst_n_core;
+  logic       cfg_open;
   logic       cfg_rst_n_sync;
   logic       cfg_rst_n_gate;
   logic [3:0] slice_clk;
@@ -145,6 +146,7 @@ module dcr_top (
     .done_rst_n      (done_rst_n),
     .port_rst_n      (port_rst_n),
     .cfg_rst_n_core  (cfg_rst_n_core),
+    .cfg_open        (cfg_open),
     .cfg_rst_n_sync  (cfg_rst_n_sync),
     .cfg_rst_n_gate  (cfg_rst_n_gate),
     .slice_clk       (slice_clk),
@@ -227,7 +229,7 @@ module dcr_top (
     .clk             (clk),
     .rst_n           (spine_rst_n),
     .rst_n_sync      (command_rst_n),
-    .cfg_rst_n_core  (cfg_rst_n_core),
+    .cfg_open        (cfg_open),
     .cfg_ready       (cfg_ready),
     .cfg_ready_next  (cfg_ready_next),
     .cfg_edge        (cfg_clk_phase),

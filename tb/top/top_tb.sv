@@ -286,7 +286,14 @@ module top_tb;
     return address >= 12'h100 && address < 12'h180 && address[1:0] == 2'b00;
   endfunction
 
+  // A command taken in the three cycles after cfg_rst_n falls, before the
+  // command port closes, copies the descriptors as they were.
+  logic [31:0] register_kept [32];
+  longint cfg_asserted_cycle = -1;
+
   function automatic logic [31:0] register_at(int index, longint at_cycle);
+    if (cfg_asserted_cycle >= 0 && at_cycle >= cfg_asserted_cycle && at_cycle < cfg_asserted_cycle + 3)
+      return register_kept[index];
     return register_cycle[index] == at_cycle ? register_before[index] : register_now[index];
   endfunction
 
@@ -307,6 +314,9 @@ module top_tb;
   endfunction
 
   function automatic void registers_cleared();
+    for (int i = 0; i < 32; i++)
+      register_kept[i] = register_at(i, cycle);
+    cfg_asserted_cycle = cycle;
     for (int i = 0; i < 32; i++) begin
       register_now[i] = '0;
       register_before[i] = '0;
@@ -704,14 +714,17 @@ module top_tb;
     if (!cfg_rst_n && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
                        s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
       fail("a register port ready or valid is high while cfg_rst_n is asserted");
-    if ((!cfg_rst_n || !rst_n) && bar_cmd_ready !== 1'b0)
-      fail($sformatf("bar_cmd_ready is %b while a reset is asserted (rst_n %b cfg_rst_n %b)", bar_cmd_ready, rst_n,
-                     cfg_rst_n));
+    if (!rst_n && bar_cmd_ready !== 1'b0)
+      fail($sformatf("bar_cmd_ready is %b while rst_n is asserted", bar_cmd_ready));
 
-    // The register block leaves reset two cfg_clk edges after the release,
-    // so no command may be taken before the fifth cycle.
-    if (cfg_rst_n && cycle - cfg_released_cycle < 5 && bar_cmd_ready === 1'b1)
-      fail($sformatf("bar_cmd_ready is high %0d cycles after cfg_rst_n was released", cycle - cfg_released_cycle));
+    // bar_cmd_ready moves only at clk edges. After cfg_rst_n falls it closes
+    // at the third edge, ahead of the register block's reset, and it stays
+    // closed until the fifth cycle after the release at least.
+    if (!cfg_rst_n && bar_cmd_ready !== 1'b0 && bar_cmd_ready !== 1'b1)
+      fail($sformatf("bar_cmd_ready is %b while cfg_rst_n is asserted", bar_cmd_ready));
+    if ((!cfg_rst_n || cycle - cfg_released_cycle < 5) && cycle - cfg_asserted_cycle >= 3 && bar_cmd_ready === 1'b1)
+      fail($sformatf("bar_cmd_ready is high %0d cycles after cfg_rst_n was asserted", cycle - cfg_asserted_cycle));
+
   end
 
   // Resets are asserted and released a quarter period after a rising edge,
@@ -1153,8 +1166,10 @@ module top_tb;
       stimulus::preset_code(held.depth_base, t, 4'd0);
     for (longint unsigned t = 7937; t < 7943; t++)
       write_error[tile_address(held, t) >> 5] = 1;
+    // Slice 0's queue of 32 write bursts waiting for responses also holds
+    // its five dropped tiles, so 27 responses can be held on port 0.
     push_command(1, 58, 7942);
-    hold_responses(28);
+    hold_responses(27);
     wait_all_done();
 
     // a clean barrier carries no stale error
@@ -1311,7 +1326,10 @@ module top_tb;
     $display("STATUS with one barrier running and one queued reads %h", data);
     if (data[8] !== 1'b1 || (data[2:0] !== 3'd1 && data[2:0] !== 3'd2) || (data & ~32'h107) !== 0)
       fail($sformatf("STATUS reads %h with one barrier running and one queued", data));
+    // A command offered once the port has closed waits for the release.
     assert_cfg_rst();
+    while (bar_cmd_ready !== 1'b0)
+      @(negedge clk);
     push_command(0, 0, 64);
     wait_cycles(10 + random_below(10));
     started = barriers_accepted;
@@ -1325,8 +1343,8 @@ module top_tb;
     wait_all_done();
 
     // A pulse shorter than a clk cycle, in either cfg_clk phase, with a
-    // command offered from the cycle it starts. The command must wait for
-    // the register block and then copy the cleared descriptor.
+    // command offered from the cycle it starts. The command is taken before
+    // the port closes and runs with the descriptor as it was.
     for (int phase = 0; phase < 2; phase++) begin
       program_descriptor(0, surface);
       started = barriers_accepted;
