@@ -5,6 +5,8 @@ module dcr_regs_reset_check (
   input logic        cfg_rst_n,
   input logic        sync_settle,
   input logic        gate_settle,
+  input logic        clear_late,
+  input logic        gate_early,
 
   input logic [11:0] awaddr,
   input logic        awvalid,
@@ -22,14 +24,26 @@ module dcr_regs_reset_check (
   input logic [31:0] error_count
 );
 
+  logic started = 1'b0;
+
   // reset synchronizers
-  // cfg_rst_n low means it was low at some time in the cycle, so it clears
-  // both copies at once. The first stage can go metastable at the last low
-  // edge and settle either way (sync_settle, gate_settle), which lets each
-  // copy release two or three edges later, on its own.
+  // cfg_rst_n low means it was low at some time in the cycle. The block's
+  // reset comes through clk flops, so it clears one or two edges later
+  // (clear_late), even after a pulse that has ended. The gate closes at once
+  // and opens once its own synchronizer has released and the block's reset
+  // has released, or releases at the next edge after the block has taken it
+  // at least once (gate_early). Each first stage
+  // can go metastable at the last low edge and settle either way
+  // (sync_settle, gate_settle), so each copy releases two or three edges
+  // after cfg_rst_n, on its own.
   logic [1:0] sync_stages;
   logic [1:0] gate_stages;
+  logic       sync_delayed;
+  logic       late;
+  logic       early;
   logic       rst_n;
+  logic       rst_n_next;
+  logic       rst_n_before;
   logic       rst_n_gate;
 
   always_ff @(posedge clk) begin
@@ -40,10 +54,25 @@ module dcr_regs_reset_check (
       sync_stages <= {sync_stages[0], 1'b1};
       gate_stages <= {gate_stages[0], 1'b1};
     end
+    sync_delayed <= sync_stages[1];
+    rst_n_before <= rst_n;
   end
 
-  assign rst_n = cfg_rst_n && sync_stages[1];
-  assign rst_n_gate = cfg_rst_n && gate_stages[1];
+  // the lag of each copy is fixed by the structure
+  always_ff @(posedge clk) begin
+    late <= late;
+    early <= early;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (late == clear_late && early == gate_early);
+    end
+  end
+
+  assign rst_n = late ? sync_delayed : sync_stages[1];
+  assign rst_n_next = late ? sync_stages[1] : (cfg_rst_n && sync_stages[0]);
+  assign rst_n_gate = cfg_rst_n && gate_stages[1] && (rst_n || (early && rst_n_next && !rst_n_before));
 
   // block under check
   logic        awready;
@@ -92,7 +121,6 @@ module dcr_regs_reset_check (
   );
 
   // start in reset
-  logic started = 1'b0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
@@ -100,7 +128,7 @@ module dcr_regs_reset_check (
 
   always_comb begin
     if (!started) begin
-      assume (!cfg_rst_n);
+      assume (!cfg_rst_n && sync_stages == 2'b00 && gate_stages == 2'b00 && !sync_delayed);
     end
   end
 
