@@ -220,10 +220,11 @@ Second review
        reset descriptor bits clear on different edges, and a command
        accepted in between copies a valid descriptor with a cleared base.
      - high
-     - ``bar_cmd_ready`` drops as soon as ``cfg_rst_n`` is asserted and
-       stays low until the register block is out of reset. The register
-       block's reset assertion is synchronized so that its flops clear only
-       after the command port has closed.
+     - ``bar_cmd_ready`` closes at the third ``clk`` edge after ``cfg_rst_n``
+       is asserted, through ``clk`` flops, and stays low until the register
+       block is out of reset. The register block's reset comes from the next
+       of those flops, so its flops clear only after the command port has
+       closed, and the command handshake moves only at ``clk`` edges.
      - top ``test=reset_cfg``: ``cfg_rst_n`` alone during a running barrier
        and register traffic, a command offered throughout.
      - passes: top ``test=reset_cfg``, two seeds

@@ -13,35 +13,37 @@ outputs launched on the rising edge of the clock named, and the outside delays
 are in "Integration notes", Port timing. The reset column gives an output's
 value while its reset is asserted (``rst_n`` for the ``clk`` ports,
 ``cfg_rst_n`` for the register port). Every valid and ready output drops as
-soon as its reset is asserted, without waiting for a clock edge. An output
+soon as its reset is asserted, without waiting for a clock edge. The one
+exception is ``bar_cmd_ready`` under ``cfg_rst_n`` alone, whose partner is
+not reset with it, so it closes at a ``clk`` edge (Where requests meet). An output
 marked none is not reset and holds an old or unknown value until it is first
 loaded, and one marked const never changes.
 
 Clock, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-========================  ====  =====  =====  ===================================
-port                      dir   width  reset  meaning
-========================  ====  =====  =====  ===================================
-``clk``                   in    1             core clock, 709 ps
-``rst_n``                 in    1             core reset, active low, asynchronous
-                                              assertion, at least 16 cycles
-``cfg_rst_n``             in    1             register block reset, active low,
-                                              asynchronous assertion
-``cfg_clk_phase``         out   1      0      high in the ``clk`` cycle that ends
-                                              on a ``cfg_clk`` rising edge. It
-                                              toggles every cycle through either
-                                              reset alone and is held low, with
-                                              ``cfg_clk``, only while both are
-                                              asserted
-``scan_en``               in    1             scan shift enable
-``scan_in``               in    8             spine chain inputs
-``scan_out``              out   8      none   spine chain outputs
-``slice_scan_in``         in    16            slice chain inputs, the same 16 to
-                                              each slice
-``slice_scan_out``        out   64     none   slice chain outputs, bit ``16 s + c``
-                                              for chain ``c`` of slice ``s``
-========================  ====  =====  =====  ===================================
+========================  ====  =====  ===========  ===================================
+port                      dir   width  reset        meaning
+========================  ====  =====  ===========  ===================================
+``clk``                   in    1                   core clock, 709 ps
+``rst_n``                 in    1                   core reset, active low, asynchronous
+                                                    assertion, at least 16 cycles
+``cfg_rst_n``             in    1                   register block reset, active low,
+                                                    asynchronous assertion
+``cfg_clk_phase``         out   1      0 with both  high in the ``clk`` cycle that ends
+                                       resets       on a ``cfg_clk`` rising edge. It
+                                                    toggles every cycle through either
+                                                    reset alone and is held low, with
+                                                    ``cfg_clk``, only while both are
+                                                    asserted
+``scan_en``               in    1                   scan shift enable
+``scan_in``               in    8                   spine chain inputs
+``scan_out``              out   8      none         spine chain outputs
+``slice_scan_in``         in    16                  slice chain inputs, the same 16 to
+                                                    each slice
+``slice_scan_out``        out   64     none         slice chain outputs, bit ``16 s + c``
+                                                    for chain ``c`` of slice ``s``
+========================  ====  =====  ===========  ===================================
 
 Barrier command and completion (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -50,11 +52,16 @@ Barrier command and completion (``clk``)
 port                      dir   width  reset  meaning
 ========================  ====  =====  =====  ===================================
 ``bar_cmd_valid``         in    1             command valid
-``bar_cmd_ready``         out   1      0      high while the queue holds fewer
-                                              than four commands and both resets
-                                              are released. It comes from a flop
-                                              and does not depend on
-                                              ``bar_cmd_valid``
+``bar_cmd_ready``         out   1      0      high while fewer than four commands
+                                              are accepted and not yet moved to
+                                              the completion register
+                                              (``STATUS[2:0]`` below four) and
+                                              both resets are released. It comes
+                                              from a flop, changes only at
+                                              ``clk`` edges outside ``rst_n`` and
+                                              does not depend on
+                                              ``bar_cmd_valid``. A place freed by
+                                              a move shows in the next cycle
 ``bar_cmd_data``          in    128           command word, taken in the
                                               handshake cycle
 ``bar_done_valid``        out   1      0      completion valid, held until taken.
@@ -117,8 +124,8 @@ signal             dir   width  reset  value or meaning
 
 The unit always accepts R and B (``rready`` and ``bready`` are high outside
 reset), because every read has room reserved and every write response has its
-place in a slice's count. Both rise in the fourth cycle after ``rst_n`` is
-released at the pin, as ``bar_cmd_ready`` does. A response whose ID belongs to
+place in a slice's count. Both rise with ``bar_cmd_ready`` when ``rst_n`` is
+released, at the edge given in Where requests meet. A response whose ID belongs to
 neither slice of the port is dropped. A slice has at most 32 read beats
 outstanding on its ID, so at most 32 reads, and at most 32 write bursts waiting
 for their responses.
@@ -157,7 +164,7 @@ signal               dir   width  reset  meaning
 ``s_axil_araddr``    in    12            byte address, bits 1:0 ignored
 ``s_axil_arvalid``   in    1
 ``s_axil_arready``   out   1      0
-``s_axil_rdata``     out   32     none   held from the last read
+``s_axil_rdata``     out   32     none   loaded at each read's address handshake
 ``s_axil_rresp``     out   2      const  OKAY
 ``s_axil_rvalid``    out   1      0
 ``s_axil_rready``    in    1
@@ -165,8 +172,7 @@ signal               dir   width  reset  meaning
 
 The register master runs on ``cfg_clk`` and takes its phase from
 ``cfg_clk_phase``. The port has no ``AWPROT`` or ``ARPROT``. A write is taken
-once both ``awvalid`` and ``wvalid`` are high and no write response is
-pending. ``awready`` and ``wready`` then rise together in the next cycle, for
+once both ``awvalid`` and ``wvalid`` are high and ``bvalid`` is low. ``awready`` and ``wready`` then rise together in the next cycle, for
 one cycle, and ``bvalid`` follows in the cycle after the handshake and is held
 until ``bready``. ``arready`` is high whenever no read response is pending,
 and a read is answered with ``rvalid`` in the next cycle, held until
@@ -186,10 +192,16 @@ register                    offset  kind  reset             content
 ``ID``                      0x000   RO    const             ``0x44435201``
 ``STATUS``                  0x004   RO    0, ``rst_n``      bits 2:0 commands accepted and not
                                                             yet moved to the completion
-                                                            register (0 to 4), bit 8 a barrier
-                                                            is running, from the end of its
-                                                            checks to its fourth done event
-                                                            (never for a command fault)
+                                                            register (0 to 4), changed at the
+                                                            ``clk`` edge of each command
+                                                            handshake and each move. Bit 8 a
+                                                            barrier is running, from the end
+                                                            of its checks to its fourth done
+                                                            event (never for a command
+                                                            fault). It is set before the
+                                                            barrier's first memory access and
+                                                            cleared before its completion
+                                                            moves to the completion register
 ``DONE_COUNT``              0x008   RO    0, ``rst_n``      barriers whose completion has been
                                                             taken since ``rst_n``, counted
                                                             within two ``clk`` cycles of the
@@ -260,19 +272,19 @@ Where requests meet
    * - ``rst_n`` is asserted while barriers are queued or running and bursts are outstanding.
      - Queued and running barriers, and a completion waiting on ``bar_done_*``, are dropped without a report, and the bursts in flight are abandoned. The crossbar's side of both ports must be reset with ``rst_n``, because a response arriving after the release would be routed to a slice as if it answered a new request.
    * - ``cfg_rst_n`` alone is asserted while barriers are queued or running.
-     - They run on and complete with the descriptor copies they took. ``STATUS``, the counters and the AXI4 and completion ports are not affected, and ``bar_cmd_ready`` is low.
+     - They run on and complete with the descriptor copies they took. ``STATUS``, the counters and the AXI4 and completion ports are not affected. ``bar_cmd_ready`` closes at the third ``clk`` edge after the assertion, or the fourth if the first synchronizer stage goes metastable, and the register block clears at a later ``cfg_clk`` edge. A command taken before the port closes copies the descriptors as they were, and the command processor and the queue always see the same handshake.
    * - ``cfg_rst_n`` is asserted while a register response is pending.
      - ``bvalid`` or ``rvalid`` drops at once and the response is lost, so the register master must be reset with ``cfg_rst_n``. The descriptors clear whether or not the write reached them.
    * - A command arrives while ``rst_n`` or ``cfg_rst_n`` is asserted.
-     - ``bar_cmd_ready`` is low.
+     - ``bar_cmd_ready`` is low, under ``cfg_rst_n`` alone from the edge given above.
    * - A register access arrives while ``cfg_rst_n`` is asserted.
      - No ready or valid is raised, and the access waits for the release.
    * - A register access arrives in the first ``cfg_clk`` cycles after ``cfg_rst_n`` is released.
      - It waits until both the register block and its port gate are out of reset. The two come from separate synchronizers and can release one ``cfg_clk`` cycle apart in either order, so ``arready``, ``awready`` and ``wready`` rise only once both have released, and the block takes an access exactly when the port shows the handshake. ``make formal-regs`` proves this for either order.
    * - A register access arrives while ``rst_n`` alone is asserted.
      - It is served normally, and ``cfg_clk`` keeps its rate and phase.
-   * - A command waits while ``rst_n`` is released.
-     - It is accepted in the fourth cycle after release at the pin (two in the reset synchronizer, two in the spine's reset copy), and in the fifth after ``cfg_rst_n``.
+   * - A command waits while a reset is released.
+     - ``bar_cmd_ready``, ``rready`` and ``bready`` rise at the fourth ``clk`` edge that samples ``rst_n`` high (two in the reset synchronizer, two in the spine's reset copy), so a waiting command is taken at the fifth. After ``cfg_rst_n`` alone, ``bar_cmd_ready`` rises at the sixth or seventh ``clk`` edge that samples ``cfg_rst_n`` high, by the ``cfg_clk`` phase (two edges in the synchronizer, three in the ``clk`` stages behind it, one to the register block's ``cfg_clk`` edge). When both are released together it rises at the sixth. A synchronizer's first stage that goes metastable at the release adds one edge.
 
 Slice ports
 -----------

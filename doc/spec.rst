@@ -45,9 +45,9 @@ turn:
 
 1. reads the group's depth metadata beat and keeps it in its depth metadata
    SRAM,
-2. for every tile of the group inside the barrier's range, reads the tile (0,
-   1, 2 or 8 beats according to its code), converts it and writes the result
-   back to the same address as a burst of 1 to 8 beats,
+2. for every tile of the group inside the barrier's range, in index order,
+   reads the tile (0, 1, 2 or 8 beats according to its code), converts it and
+   writes the result back to the same address as a burst of 1 to 8 beats,
 3. once every tile write of the group has its response, writes the group's
    color metadata as one two-beat burst, with a byte strobe set for each tile
    that was converted without error. The burst is written even when no strobe
@@ -345,8 +345,8 @@ color metadata strobes stay low. The spine guarantees ``first_tile <=
 last_tile`` and, for a job that is not empty, ``first_group <= last_group``
 with both equal to the slice index modulo 4.
 
-A slice reads depth metadata up to three groups ahead of the tiles it is
-converting, so its metadata reads and tile reads interleave on ``req_*`` in an
+A slice requests the depth metadata of at most three groups beyond the group
+whose tiles it is reading, so its metadata reads and tile reads interleave on ``req_*`` in an
 order that the specification leaves free. Reads return in the order they were
 issued.
 
@@ -610,7 +610,8 @@ synchronizers and the root clock gates.
 Write bursts from the two slices of a side meet at the port with no idle cycle
 between them. Every handshake output (valid and ready) of the top is gated by
 its domain's synchronized reset, so it drops as soon as that reset is
-asserted.
+asserted. ``bar_cmd_ready`` under ``cfg_rst_n`` alone is the exception (Clocks
+and resets), because the command processor is not reset with it.
 
 Rates and sizes
 ---------------
@@ -673,11 +674,15 @@ reset                      effect
                            asserted. Descriptors and ``cfg_clk`` are not
                            affected.
 ``cfg_rst_n`` alone        Clears the register block: every descriptor becomes
-                           invalid. ``bar_cmd_ready`` drops as soon as it is
-                           asserted and stays low until the register block is
-                           out of reset, so no command can copy a descriptor
-                           while it is being cleared. A barrier in flight
-                           finishes with its copied descriptor.
+                           invalid. The command processor is not reset with
+                           it, so ``bar_cmd_ready`` moves only at ``clk``
+                           edges: it closes at the third edge after the
+                           assertion, through ``clk`` flops, and the register
+                           block clears at a later ``cfg_clk`` edge, so no
+                           command can copy a descriptor while it is being
+                           cleared. It stays low until the register block is
+                           out of reset. A barrier in flight finishes with
+                           its copied descriptor.
 both                       everything, including the ``cfg_clk`` toggle flop
 =========================  ====================================================
 
