@@ -204,6 +204,24 @@ bench-beats:
 		grep '^write-beat buffer' $(CHECKS)/beats/$$test.$$seed.log | sed "s/^/$$test seed $$seed: /"; \
 	done
 
+# Second seeds of four top tests. Sign-off takes twelve bench runs, so
+# these run apart from it, in the simulator.
+SEED_BENCH := tb/model/dcr_model_pkg.sv tb/top/dcr_top_tb_pkg.sv tb/top/dcr_tb_axi_memory.sv tb/top/top_tb.sv
+SEED_RUNS := reset_core,2 reset_cfg,2 backpressure,2 reset_cfg_edges,2
+
+.PHONY: bench-seeds
+bench-seeds:
+	mkdir -p $(CHECKS)/seeds
+	models=$$(python3 scripts/cell_models.py $(CHECKS)/cells) && \
+		printf '%s\n' +incdir+tb/top $$models $(sort $(SLICE_RTL) $(TOP_RTL)) $(SEED_BENCH) > $(CHECKS)/seeds/files.f
+	for run in $(SEED_RUNS); do \
+		test=$${run%%,*}; seed=$${run#*,}; \
+		tools/sim_netlist.sh $(CHECKS)/seeds/files.f top_tb +test=$$test +seed=$$seed > $(CHECKS)/seeds/$$test.$$seed.log 2>&1 \
+			|| { tail -n 20 $(CHECKS)/seeds/$$test.$$seed.log; exit 1; }; \
+		grep -q 'BENCH PASS' $(CHECKS)/seeds/$$test.$$seed.log || { echo "$$test seed $$seed did not pass"; exit 1; }; \
+		echo "$$test seed $$seed: pass"; \
+	done
+
 # Register block port across the release of cfg_rst_n, whose two
 # synchronizers can release one cycle apart. The same proof on the block as
 # it was before the fix must fail.

@@ -58,12 +58,12 @@
       "+test=large",
       "+test=errors",
       "+test=reset_core +seed=1",
-      "+test=reset_core +seed=2",
       "+test=reset_cfg +seed=1",
-      "+test=reset_cfg +seed=2",
       "+test=descriptors",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=bursts_waiting",
+      "+test=error_then_empty",
+      "+test=reset_cfg_edges +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

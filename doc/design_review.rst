@@ -226,8 +226,12 @@ Second review
        of those flops, so its flops clear only after the command port has
        closed, and the command handshake moves only at ``clk`` edges.
      - top ``test=reset_cfg``: ``cfg_rst_n`` alone during a running barrier
-       and register traffic, a command offered throughout.
-     - passes: top ``test=reset_cfg``, two seeds
+       and register traffic, a command offered throughout; top
+       ``test=reset_cfg_edges``: ``cfg_rst_n`` falling and rising at eight
+       points inside a cycle, ``bar_cmd_ready`` changing only at edges and
+       every command taken at an edge completing.
+     - passes: top ``test=reset_cfg`` and ``test=reset_cfg_edges``, seed 1
+       in sign-off and seed 2 in ``make bench-seeds``
    * - S3
      - An isolated tile that codes to one sector could leave only when its
        last row was packed, about 35 cycles after its last beat, because the
@@ -249,7 +253,8 @@ Second review
        ``cfg_clk`` gate follows its toggle flop alone.
      - top ``test=reset_core``: ``cfg_clk`` period checked by assertion
        during ``rst_n`` alone, with register traffic.
-     - passes: top ``test=reset_core``, two seeds
+     - passes: top ``test=reset_core``, seed 1 in sign-off and seed 2 in
+       ``make bench-seeds``
 
 Closure review
 --------------

@@ -50,6 +50,9 @@ step top-early make ci-top-early
 step top-channels make check-channels
 step top-floorplan make ci-top-floorplan
 
+# Top bench runs that sign-off's twelve leave out
+step top-seeds make bench-seeds
+
 # Register block across reset release, proved
 step regs-formal make formal-regs
 step mutant-proofs make formal-mutants

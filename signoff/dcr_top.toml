@@ -106,3 +106,17 @@ from = ["rst_n"]
 to = ["u_clocks.g_port_reset[*].u_port_reset.stages", "u_clocks.u_command_reset.stages", "u_clocks.u_core_reset.stages", "u_clocks.u_done_reset.stages"]
 modes = ["func"]
 reason = "rst_n is asserted at any time and released through two-stage synchronizers on clk"
+
+# Each fault puts back one cause of a fault seen at the ports, and the top
+# bench must catch it
+[[fault]]
+patch = "tests/faults/burst_queue_extra_entry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tracker_error_on_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/command_ready_async.patch"
+fails = "bench"

@@ -104,6 +104,10 @@ module dcr_tb_axi_memory
   bit b_presenting = 0;
   logic [3:0] b_id;
 
+  // IDs of the bursts whose WLAST has not been taken, in AW order
+  logic [3:0] aw_order [$];
+  int unsigned lasts_ahead = 0;
+
   initial begin
     awready = 0;
     wready = 0;
@@ -154,6 +158,27 @@ module dcr_tb_axi_memory
     r_burst_open = 0;
     b_presenting = 0;
     cycles_out_of_reset = 0;
+    aw_order.delete();
+    lasts_ahead = 0;
+    for (int id = 0; id < 16; id++) begin
+      bursts_waiting[port][id] = 0;
+      bursts_waiting_last[port][id] = 0;
+    end
+  endfunction
+
+  function automatic void count_waiting(logic [3:0] id);
+    if (bursts_waiting[port][id] > bursts_waiting_most[port][id]) begin
+      bursts_waiting_most[port][id] = bursts_waiting[port][id];
+      if (bursts_waiting[port][id] > BURSTS_WAITING_LIMIT)
+        fail($sformatf("port %0d: %0d write bursts of ID %0d wait for their responses after their AW", port,
+                       bursts_waiting[port][id], id));
+    end
+    if (bursts_waiting_last[port][id] > bursts_waiting_last_most[port][id]) begin
+      bursts_waiting_last_most[port][id] = bursts_waiting_last[port][id];
+      if (bursts_waiting_last[port][id] > BURSTS_WAITING_LIMIT)
+        fail($sformatf("port %0d: %0d write bursts of ID %0d wait for their responses after their WLAST", port,
+                       bursts_waiting_last[port][id], id));
+    end
   endfunction
 
   function automatic void check_attributes(string channel, logic [39:0] address, logic [7:0] length,
@@ -399,10 +424,36 @@ module dcr_tb_axi_memory
       bvalid = b_presenting;
       if (b_presenting && bready) begin
         int index;
+        if (bursts_waiting[port][b_id] > 0)
+          bursts_waiting[port][b_id]--;
+        if (bursts_waiting_last[port][b_id] > 0)
+          bursts_waiting_last[port][b_id]--;
         index = first_response_of_id(b_id);
         scoreboard::transaction_closed(responses[index].serial, responses[index].address, 0);
         responses.delete(index);
         b_presenting = 0;
+      end
+
+      // Bursts waiting, with this edge's responses taken off first
+      if (awvalid && awready) begin
+        bursts_waiting[port][awid]++;
+        if (lasts_ahead > 0) begin
+          lasts_ahead--;
+          bursts_waiting_last[port][awid]++;
+        end else begin
+          aw_order.push_back(awid);
+        end
+        count_waiting(awid);
+      end
+      if (wvalid && wready && wlast) begin
+        if (aw_order.size() > 0) begin
+          logic [3:0] id;
+          id = aw_order.pop_front();
+          bursts_waiting_last[port][id]++;
+          count_waiting(id);
+        end else begin
+          lasts_ahead++;
+        end
       end
     end
 

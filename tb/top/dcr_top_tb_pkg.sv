@@ -149,6 +149,14 @@ package dcr_top_tb_pkg;
   int unsigned port_transactions [2];
   int unsigned responses_waiting [2];
 
+  // Write bursts waiting for their responses, by port and ID, counted from
+  // the AW handshake and from the WLAST handshake. A slice may have 32.
+  localparam int unsigned BURSTS_WAITING_LIMIT = 32;
+  int unsigned bursts_waiting [2][16];
+  int unsigned bursts_waiting_last [2][16];
+  int unsigned bursts_waiting_most [2][16];
+  int unsigned bursts_waiting_last_most [2][16];
+
   // Address holds and slice turns, indexed by channel, port and slice
 
   localparam int CHANNEL_AW = 0;

@@ -553,18 +553,23 @@ module top_tb;
     next_tag++;
   endfunction
 
-  function automatic void accept_command(logic [127:0] word);
+  // A command taken at the edge that ends cycle c copies the descriptor as
+  // it was in cycle c. The command driver passes no cycle, since it calls
+  // this in cycle c itself.
+  function automatic void accept_command(logic [127:0] word, longint at_cycle = -1);
     barrier_t barrier;
+    if (at_cycle < 0)
+      at_cycle = cycle;
     barrier.serial = next_serial++;
     barrier.tag = word[15:0];
     barrier.descriptor = word[17:16];
     barrier.first = longint'(word[55:32]);
     barrier.count = longint'(word[87:64]);
-    barrier.accept_cycle = cycle;
-    descriptor_at(int'(word[17:16]), cycle, barrier);
+    barrier.accept_cycle = at_cycle;
+    descriptor_at(int'(word[17:16]), at_cycle, barrier);
     scoreboard::plan_barrier(barrier);
     barriers.push_back(barrier);
-    last_accept_cycle = cycle;
+    last_accept_cycle = at_cycle;
     barriers_accepted++;
   endfunction
 
@@ -581,6 +586,72 @@ module top_tb;
         bar_cmd_valid = 1'b0;
         bar_cmd_data = {random64(STREAM_COMMAND), random64(STREAM_COMMAND)};
       end
+    end
+  end
+
+  // Command driver sampled at the rising edge
+  //
+  // A handshake is taken as the bench sees it at the edge, and the next
+  // command is offered 20 ps later.
+
+  bit edge_driver_on = 0;
+  logic [127:0] edge_commands [$];
+  longint negedge_cycle = 0;
+  int unsigned edge_handshakes = 0;
+
+  always @(negedge clk)
+    negedge_cycle = cycle;
+
+  always @(posedge clk) begin
+    bit taken;
+    if (edge_driver_on) begin
+      taken = bar_cmd_valid && bar_cmd_ready === 1'b1;
+      if (taken) begin
+        accept_command(bar_cmd_data, negedge_cycle);
+        edge_handshakes++;
+      end
+      #(20ps);
+      if (taken || !bar_cmd_valid) begin
+        if (edge_commands.size() > 0) begin
+          bar_cmd_valid = 1'b1;
+          bar_cmd_data = edge_commands.pop_front();
+        end else begin
+          bar_cmd_valid = 1'b0;
+        end
+      end
+    end
+  end
+
+  // bar_cmd_ready edges
+  //
+  // A change may land before or after the bench notes the rising edge of
+  // its own time step. clk is high for less than a cycle, so with clk high
+  // and the last noted edge older than that, the edge is the current one.
+  // Times are copied into variables before any arithmetic, because one
+  // simulator rounds $realtime to the time unit inside an expression.
+
+  bit ready_edge_check = 0;
+  int unsigned ready_changes = 0;
+  realtime rise_time = 0.0;
+
+  always @(posedge clk) begin
+    realtime now;
+    now = $realtime;
+    rise_time = now;
+  end
+
+  always @(bar_cmd_ready) begin
+    realtime now;
+    real since_ps;
+    if (ready_edge_check) begin
+      now = $realtime;
+      since_ps = (now - rise_time) * 1000.0;
+      if (clk === 1'b1 && since_ps > real'(high_ps))
+        since_ps = 0.0;
+      ready_changes++;
+      if (since_ps > 0.5)
+        fail($sformatf("bar_cmd_ready changed to %b at %t, %0.0f ps after a clk rising edge (rst_n %b cfg_rst_n %b)",
+                       bar_cmd_ready, now, since_ps, rst_n, cfg_rst_n));
     end
   end
 
@@ -697,6 +768,7 @@ module top_tb;
   logic phase_before;
   longint rst_released_cycle = 0;
   longint cfg_released_cycle = 0;
+
 
   always @(negedge clk) begin
     if (!rst_n && !cfg_rst_n) begin
@@ -1704,6 +1776,203 @@ module top_tb;
     end_test();
   endtask
 
+  // Write responses held behind 64 one-beat bursts of slice 0
+
+  localparam int unsigned B_HOLD_CYCLES = 2000;
+
+  task automatic test_bursts_waiting();
+    surface_t surface;
+
+    settings.read_latency = 20;
+    settings.write_latency = 4;
+    surface = make_surface(0);
+    for (longint unsigned t = 0; t < 64; t++)
+      stimulus::preset_code(surface.depth_base, t, 4'd0);
+    power_on_reset();
+    program_descriptor(0, surface);
+
+    settings.b_hold = 1;
+    push_command(0, 0, 64);
+    wait_cycles(B_HOLD_CYCLES);
+    $display("port 0 ID 0: at most %0d write bursts waiting after their AW and %0d after their WLAST, %0d held",
+             bursts_waiting_most[0][0], bursts_waiting_last_most[0][0], responses_waiting[0]);
+    if (responses_waiting[0] == 0)
+      fail("no write response was held on port 0");
+    if (barriers.size() != 1)
+      fail("the barrier completed while its write responses were held");
+    settings.b_hold = 0;
+    wait_all_done();
+    for (int p = 0; p < 2; p++)
+      for (int id = 0; id < 16; id++)
+        if (bursts_waiting[p][id] != 0 || bursts_waiting_last[p][id] != 0)
+          fail($sformatf("port %0d ID %0d: %0d bursts still counted as waiting at the end", p, id,
+                         bursts_waiting[p][id]));
+    check_counts();
+    end_test();
+  endtask
+
+  // Empty jobs after a barrier with an error
+  //
+  // Barrier A covers group g of slice s = g mod 4 and has one error of a
+  // given kind. Barriers B and C lie in groups g + 1 and g + 2, so slice s
+  // gets an empty job in both, and they must complete without an error.
+
+  task automatic test_error_then_empty();
+    surface_t surface;
+    string kinds [4] = '{"tile read", "tile write", "color metadata write", "depth metadata read"};
+    int unsigned planned;
+
+    settings.read_latency = 20;
+    settings.write_latency = 8;
+    surface = make_surface(4);
+    stimulus::fill_surface(surface.tile_base, surface.depth_base, 0, 1536, MIX_ANY);
+    power_on_reset();
+    program_descriptor(0, surface);
+
+    for (int kind = 0; kind < 4; kind++) begin
+      longint unsigned group;
+      longint unsigned tile;
+      int unsigned n;
+
+      group = 5 * kind + 4;
+      tile = 64 * group + random_below(64);
+      case (kind)
+        0: begin
+          for (int i = 0; i < 64; i++) begin
+            logic [3:0] code;
+            tile = 64 * group + (longint'(i) + 17) % 64;
+            code = image_beat(beat_address_t'((surface.depth_base + 40'(group * 32)) >> 5))[4 * (tile % 64) +: 4];
+            if (code != 4'd0 && code < 4'd6)
+              break;
+          end
+          read_error[tile_address(surface, tile) >> 5] = 1;
+        end
+        1: write_error[tile_address(surface, tile) >> 5] = 1;
+        2: write_error[(surface.color_base + 40'(64 * group)) >> 5] = 1;
+        default: read_error[(surface.depth_base + 40'(32 * group)) >> 5] = 1;
+      endcase
+
+      push_command(0, 64 * group, 64);
+      if (kind == 0)
+        wait_all_done();
+      push_command(0, 64 * (group + 1) + 3, 20);
+      push_command(0, 64 * (group + 2) + 40, 10);
+      wait_all_done();
+
+      n = completed.size();
+      $display("%s error in group %0d (slice %0d): barriers completed with error %b, %b, %b", kinds[kind], group,
+               group % 4, completed[n - 3].error, completed[n - 2].error, completed[n - 1].error);
+      if (completed[n - 3].error !== 1'b1 || completed[n - 2].error !== 1'b0 || completed[n - 1].error !== 1'b0)
+        fail($sformatf("%s error: the barriers were planned with errors %b, %b, %b, not 1, 0, 0", kinds[kind],
+                       completed[n - 3].error, completed[n - 2].error, completed[n - 1].error));
+      read_error.delete();
+      write_error.delete();
+    end
+
+    planned = count_errors();
+    check_register(DONE_COUNT_ADDRESS, completed.size(), " (DONE_COUNT)");
+    check_register(ERROR_COUNT_ADDRESS, planned, " (ERROR_COUNT, barriers with an error)");
+    check_counts();
+    end_test();
+  endtask
+
+  // cfg_rst_n between clk edges with a command held on the port
+  //
+  // Each trial asserts and releases cfg_rst_n at a different time inside a
+  // cycle, with one barrier running, one queued and a third offered.
+
+  localparam int unsigned EDGE_TRIALS = 8;
+
+  function automatic void offer_command(logic [1:0] descriptor, longint unsigned first, longint unsigned count);
+    edge_commands.push_back(command_word(next_tag, descriptor, first, count));
+    next_tag++;
+  endfunction
+
+  task automatic wait_edge_commands();
+    while (edge_commands.size() > 0 || bar_cmd_valid || barriers.size() > 0 || finished.size() > 0)
+      @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  task automatic test_reset_cfg_edges();
+    surface_t surface;
+    surface_t second;
+    int unsigned offsets [EDGE_TRIALS] = '{60, 140, 230, 320, 390, 470, 560, 650};
+    longint start;
+
+    settings.read_latency = 30;
+    settings.write_latency = 10;
+    surface = make_surface(8);
+    second = make_surface(9);
+    stimulus::fill_surface(surface.tile_base, surface.depth_base, 0, 1024, MIX_ANY);
+    stimulus::fill_surface(second.tile_base, second.depth_base, 0, 512, MIX_ANY);
+    power_on_reset();
+    command_driver_on = 0;
+    bar_cmd_valid = 1'b0;
+    edge_driver_on = 1;
+    ready_edge_check = 1;
+
+    for (int trial = 0; trial < EDGE_TRIALS; trial++) begin
+      int unsigned assert_offset;
+      int unsigned release_offset;
+      int unsigned hold;
+
+      assert_offset = offsets[trial] * period_ps / 709;
+      release_offset = offsets[(trial + 3) % EDGE_TRIALS] * period_ps / 709;
+      hold = 2 + random_below(12);
+      program_descriptor(0, surface);
+      program_descriptor(1, second);
+      program_descriptor(2, surface, 0);
+
+      // one barrier running and one queued
+      offer_command(0, 64 * random_below(8), 192 + random_below(128));
+      offer_command(1, 64 * random_below(4), 32 + random_below(96));
+      start = cycle;
+      while ((edge_commands.size() > 0 || bar_cmd_valid || (port_transactions[0] == 0 && port_transactions[1] == 0))
+             && cycle < start + 2000)
+        @(negedge clk);
+      wait_cycles(20 + random_below(40));
+      if (barriers.size() < 2 || bar_cmd_ready !== 1'b1)
+        fail($sformatf("trial %0d: %0d barriers outstanding and bar_cmd_ready %b before cfg_rst_n", trial,
+                       barriers.size(), bar_cmd_ready));
+
+      // A command is offered 20 ps after an edge and cfg_rst_n falls later
+      // in the same cycle, then rises inside another cycle. It names
+      // descriptor 2, which is not valid before the reset either, so it
+      // completes as a fault whichever copy it takes at the edge after the
+      // assertion.
+      @(posedge clk);
+      offer_command(2, 64 * random_below(4), 64);
+      #(real'(assert_offset) * 1ps);
+      cfg_rst_n = 1'b0;
+      cfg_reset_epoch++;
+      registers_cleared();
+      wait_cycles(hold);
+      @(posedge clk);
+      #(real'(release_offset) * 1ps);
+      cfg_rst_n = 1'b1;
+      cfg_released_cycle = cycle;
+      $display("trial %0d: cfg_rst_n asserted %0d ps and released %0d ps after an edge, %0d cycles apart", trial,
+               assert_offset, release_offset, cfg_released_cycle - cfg_asserted_cycle);
+      wait_edge_commands();
+    end
+
+    // descriptors written again and more commands
+    program_descriptor(0, surface);
+    program_descriptor(1, second);
+    offer_command(0, 0, 512);
+    offer_command(1, 100, 200);
+    wait_edge_commands();
+    ready_edge_check = 0;
+
+    $display("%0d commands taken at rising edges, %0d completed, bar_cmd_ready changed %0d times", edge_handshakes,
+             completed.size(), ready_changes);
+    if (completed.size() != edge_handshakes)
+      fail($sformatf("%0d commands were taken and %0d completed", edge_handshakes, completed.size()));
+    check_counts();
+    end_test();
+  endtask
+
   // Test selection
 
   initial begin
@@ -1755,6 +2024,18 @@ module top_tb;
       "backpressure": begin
         watchdog_limit = 80_000;
         test_backpressure();
+      end
+      "bursts_waiting": begin
+        watchdog_limit = 10_000;
+        test_bursts_waiting();
+      end
+      "error_then_empty": begin
+        watchdog_limit = 20_000;
+        test_error_then_empty();
+      end
+      "reset_cfg_edges": begin
+        watchdog_limit = 40_000;
+        test_reset_cfg_edges();
       end
       default: begin
         fail($sformatf("unknown test %s", test));
