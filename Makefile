@@ -222,6 +222,30 @@ bench-seeds:
 		echo "$$test seed $$seed: pass"; \
 	done
 
+# Figures at the AXI4 ports from the RTL top bench, one line each: tile
+# latency on an idle unit, pixels a cycle against the memory round trip on
+# workload and raw tiles, and slice 0 alone on its write port with raw tiles.
+# A run is test,surface,round trip in cycles.
+RATE_BENCH := tb/model/dcr_model_pkg.sv tb/top/dcr_top_tb_pkg.sv tb/top/dcr_tb_axi_memory.sv tb/top/top_tb.sv
+RATE_RUNS := latency,-,20 \
+	$(foreach trip,40 60 80 100 110 112 116 118 120 124 128,rates,workload,$(trip)) \
+	$(foreach trip,20 40 60 80 100,rates,raw,$(trip)) \
+	alone,-,10 alone,-,20
+
+.PHONY: bench-rates
+bench-rates:
+	mkdir -p $(CHECKS)/rates
+	models=$$(python3 scripts/cell_models.py $(CHECKS)/cells) && \
+		printf '%s\n' +incdir+tb/top $$models $(sort $(SLICE_RTL) $(TOP_RTL)) $(RATE_BENCH) > $(CHECKS)/rates/files.f
+	for run in $(RATE_RUNS); do \
+		IFS=, read -r test surface trip <<< "$$run"; \
+		log=$(CHECKS)/rates/$$test.$$surface.$$trip.log; \
+		tools/sim_netlist.sh $(CHECKS)/rates/files.f top_tb +test=$$test +surface=$$surface +round_trip=$$trip > $$log 2>&1 \
+			|| { tail -n 20 $$log; exit 1; }; \
+		grep -q 'BENCH PASS' $$log || { echo "$$run did not pass"; exit 1; }; \
+		grep '^FIGURE' $$log | sed 's/^FIGURE //'; \
+	done
+
 # Register block port across the release of cfg_rst_n, whose two
 # synchronizers can release one cycle apart. The same proof on the block as
 # it was before the fix must fail.

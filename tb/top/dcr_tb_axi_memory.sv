@@ -295,6 +295,8 @@ module dcr_tb_axi_memory
       wready = chance(settings.w_ready_percent, stream);
       if (wvalid && w_beats_in_burst == 0 && aw_accepted + (awvalid ? 1 : 0) <= w_bursts_started)
         fail($sformatf("port %0d: a write burst's first W beat came before its AW", port));
+      if (record_ports && wvalid && w_beats_in_burst == 0 && !w_waiting && addresses.size() > 0)
+        write_offer_cycle[addresses[0].address] = cycle;
       if (w_beat_due && !wvalid)
         fail($sformatf("port %0d: gap in a write burst after beat %0d", port, w_beats_in_burst));
       if (!wvalid)
@@ -302,6 +304,12 @@ module dcr_tb_axi_memory
       w_beat_due = 0;
       if (trace && awvalid && awready)
         $display("%0t port %0d AW id %0d address %h length %0d", $realtime, port, awid, awaddr, awlen);
+      if (record_ports && wvalid && wready) begin
+        if (port == 0)
+          w_beat_cycles0.push_back(cycle);
+        else
+          w_beat_cycles1.push_back(cycle);
+      end
       if (wvalid && wready) begin
         if (trace)
           $display("%0t port %0d W last %b strobe %h data %h", $realtime, port, wlast, wstrb, wdata);
@@ -385,6 +393,8 @@ module dcr_tb_axi_memory
         index = first_of_id(r_id);
         r_presenting = 0;
         if (reads[index].beat == reads[index].length) begin
+          if (record_ports)
+            read_end_cycle[reads[index].address] = cycle;
           scoreboard::transaction_closed(reads[index].serial, reads[index].address, 1);
           reads.delete(index);
           r_burst_open = 0;

@@ -211,6 +211,14 @@ package dcr_top_tb_pkg;
   int unsigned idle_history0 [$];
   int unsigned idle_history1 [$];
 
+  // Port timing for the rate and latency tests, kept only while
+  // record_ports is set. Cycles are those of the clk edges at the port.
+  bit record_ports = 0;
+  longint read_end_cycle [logic [39:0]];
+  longint write_offer_cycle [logic [39:0]];
+  longint w_beat_cycles0 [$];
+  longint w_beat_cycles1 [$];
+
   // Barriers
 
   typedef struct {

@@ -1973,6 +1973,218 @@ module top_tb;
     end_test();
   endtask
 
+  // Port figures: tile latency, sustained rate against the memory round
+  // trip, and one slice alone on its write port
+  //
+  // The round trip is the memory's read and write latency: an AR taken at
+  // edge e has its first R beat taken at edge e + N, and a burst whose last
+  // W beat is taken at edge e has its B response taken at edge e + N, with
+  // every channel ready.
+
+  function automatic int unsigned round_trip_of(int unsigned fallback);
+    int unsigned cycles;
+    cycles = fallback;
+    void'($value$plusargs("round_trip=%d", cycles));
+    settings.read_latency = cycles;
+    settings.write_latency = cycles;
+    return cycles;
+  endfunction
+
+  // Random texels, which always code raw to 8 sectors
+  function automatic void place_raw_tile(surface_t surface, longint unsigned tile);
+    logic [2047:0] data;
+    for (int b = 0; b < 8; b++)
+      data[256 * b +: 256] = random_beat();
+    stimulus::preset_tile(surface.tile_base, tile, data);
+    stimulus::preset_code(surface.depth_base, tile, 4'd5);
+  endfunction
+
+  function automatic void place_tile(surface_t surface, longint unsigned tile, logic [3:0] code);
+    logic [3:0] drawn;
+    logic [2047:0] data;
+    if (code == 4'd5) begin
+      place_raw_tile(surface, tile);
+      return;
+    end
+    do
+      stimulus::random_tile(code == 4'd0 ? MIX_ANY : MIX_READ, drawn, data);
+    while (drawn != code);
+    stimulus::preset_tile(surface.tile_base, tile, data);
+    stimulus::preset_code(surface.depth_base, tile, code);
+  endfunction
+
+  function automatic int unsigned sectors_of(surface_t surface, longint unsigned tile, logic [3:0] code);
+    logic [2047:0] data;
+    logic [2047:0] coded;
+    int unsigned sectors;
+    bit raw;
+    for (int b = 0; b < 8; b++)
+      data[256 * b +: 256] = image_beat(tile_address(surface, tile)[39:5] + 35'(b));
+    convert_tile(code, data, surface.clear, sectors, raw, coded);
+    return sectors;
+  endfunction
+
+  // Middle of a run: from the write of tile margin - 1 to that of tile
+  // count - margin - 1, in the order the writes ended
+  task automatic write_window(int unsigned count, int unsigned margin, output longint start, output longint finish);
+    start = 0;
+    finish = 1;
+    if (tile_write_cycles.size() != count) begin
+      fail($sformatf("%0d tiles written, expected %0d", tile_write_cycles.size(), count));
+      return;
+    end
+    tile_write_cycles.sort();
+    start = tile_write_cycles[margin - 1];
+    finish = tile_write_cycles[count - margin - 1];
+  endtask
+
+  // Single-tile barriers on an idle unit. The latency runs from the edge
+  // that takes the tile's last R beat, or for a clear tile its group's depth
+  // metadata beat, to the first edge with WVALID high for the tile's burst.
+  localparam int unsigned LATENCY_TILES = 8;
+
+  task automatic test_latency();
+    surface_t surface;
+    longint unsigned tiles [6][LATENCY_TILES];
+    int unsigned round_trip;
+
+    round_trip = round_trip_of(20);
+    surface = make_surface(14);
+    for (int code = 0; code < 6; code++)
+      for (int k = 0; k < LATENCY_TILES; k++) begin
+        tiles[code][k] = 64 * longint'(LATENCY_TILES * code + k) + longint'(random_below(64));
+        place_tile(surface, tiles[code][k], 4'(code));
+      end
+    power_on_reset();
+    program_descriptor(0, surface);
+    record_ports = 1;
+    $display("round trip %0d cycles", round_trip);
+
+    for (int code = 0; code < 6; code++) begin
+      longint lowest;
+      longint highest;
+      lowest = -1;
+      highest = -1;
+      for (int k = 0; k < LATENCY_TILES; k++) begin
+        longint unsigned tile;
+        logic [39:0] address;
+        logic [39:0] start_address;
+        longint latency;
+
+        tile = tiles[code][k];
+        address = tile_address(surface, tile);
+        start_address = code == 0 ? surface.depth_base + 40'(tile / 64 * 32) : address;
+        read_end_cycle.delete();
+        write_offer_cycle.delete();
+        push_command(0, tile, 1);
+        wait_all_done();
+        if (!read_end_cycle.exists(start_address) || !write_offer_cycle.exists(address)) begin
+          fail($sformatf("tile %0d: no read or no write seen at the ports", tile));
+          continue;
+        end
+        latency = write_offer_cycle[address] - read_end_cycle[start_address];
+        $display("tile %0d, slice %0d, code %0d, %0d beats read, %0d sectors: %0d cycles from cycle %0d", tile,
+                 tile / 64 % 4, code, beats_of_code(4'(code)), sectors_of(surface, tile, 4'(code)), latency,
+                 read_end_cycle[start_address]);
+        if (lowest < 0 || latency < lowest)
+          lowest = latency;
+        if (latency > highest)
+          highest = latency;
+      end
+      $display("FIGURE tile_latency code %0d, %0d beats read: %0d to %0d cycles", code, beats_of_code(4'(code)),
+               lowest, highest);
+    end
+    record_ports = 0;
+    check_counts();
+    end_test();
+  endtask
+
+  // Pixels a cycle of the whole unit, without the first and last 1,024
+  // tiles, on workload tiles (+surface=workload) or raw tiles (+surface=raw)
+  task automatic test_rates();
+    surface_t surface;
+    string kind;
+    int unsigned round_trip;
+    longint start;
+    longint finish;
+
+    round_trip = round_trip_of(100);
+    kind = "workload";
+    void'($value$plusargs("surface=%s", kind));
+    surface = make_surface(15);
+    if (kind == "workload") begin
+      stimulus::fill_surface(surface.tile_base, surface.depth_base, 0, WORKLOAD_TILES, MIX_ANY, 1);
+    end else if (kind == "raw") begin
+      for (longint unsigned tile = 0; tile < WORKLOAD_TILES; tile++)
+        place_raw_tile(surface, tile);
+    end else begin
+      fail($sformatf("unknown surface %s", kind));
+      finish_bench();
+    end
+    power_on_reset();
+    program_descriptor(0, surface);
+    tile_write_cycles.delete();
+    push_command(0, 0, WORKLOAD_TILES);
+    wait_all_done();
+
+    write_window(WORKLOAD_TILES, EDGE_TILES, start, finish);
+    $display("%s surface, round trip %0d cycles: %0d tiles, window of %0d tiles over cycles %0d to %0d", kind,
+             round_trip, WORKLOAD_TILES, WORKLOAD_TILES - 2 * EDGE_TILES, start, finish);
+    $display("FIGURE pixels_per_cycle %s round_trip %0d: %0.3f", kind, round_trip,
+             64.0 * real'(WORKLOAD_TILES - 2 * EDGE_TILES) / real'(finish - start));
+    check_counts();
+    end_test();
+  endtask
+
+  // Slice 0 converts raw tiles while every group of the other slices is
+  // skipped on a depth metadata read error, so slice 1 leaves port 0's W
+  // channel to it. The barrier completes with its error flag set.
+  localparam int unsigned ALONE_GROUPS = 24;
+  localparam int unsigned ALONE_EDGE = 256;
+
+  task automatic test_alone();
+    surface_t surface;
+    int unsigned round_trip;
+    int unsigned tiles;
+    int unsigned busy;
+    longint start;
+    longint finish;
+
+    round_trip = round_trip_of(20);
+    surface = make_surface(16);
+    for (longint unsigned group = 0; group < 4 * ALONE_GROUPS; group++) begin
+      if (group % 4 == 0) begin
+        for (longint unsigned tile = 64 * group; tile < 64 * group + 64; tile++)
+          place_raw_tile(surface, tile);
+      end else begin
+        read_error[beat_address_t'((surface.depth_base + 40'(32 * group)) >> 5)] = 1;
+      end
+    end
+    power_on_reset();
+    program_descriptor(0, surface);
+    tile_write_cycles.delete();
+    w_beat_cycles0.delete();
+    record_ports = 1;
+    push_command(0, 0, 256 * ALONE_GROUPS);
+    wait_all_done();
+    record_ports = 0;
+
+    tiles = 64 * ALONE_GROUPS;
+    write_window(tiles, ALONE_EDGE, start, finish);
+    busy = 0;
+    foreach (w_beat_cycles0[i])
+      if (w_beat_cycles0[i] > start && w_beat_cycles0[i] <= finish)
+        busy++;
+    $display("slice 0 alone, round trip %0d cycles: %0d raw tiles, window of %0d tiles over cycles %0d to %0d",
+             round_trip, tiles, tiles - 2 * ALONE_EDGE, start, finish);
+    $display("FIGURE alone_cycles_per_tile round_trip %0d: %0.3f", round_trip,
+             real'(finish - start) / real'(tiles - 2 * ALONE_EDGE));
+    $display("FIGURE alone_w_busy round_trip %0d: %0.1f%% (%0d of %0d cycles)", round_trip,
+             100.0 * real'(busy) / real'(finish - start), busy, finish - start);
+    check_counts();
+    end_test();
+  endtask
+
   // Test selection
 
   initial begin
@@ -2036,6 +2248,18 @@ module top_tb;
       "reset_cfg_edges": begin
         watchdog_limit = 40_000;
         test_reset_cfg_edges();
+      end
+      "latency": begin
+        watchdog_limit = 40_000;
+        test_latency();
+      end
+      "rates": begin
+        watchdog_limit = 200_000;
+        test_rates();
+      end
+      "alone": begin
+        watchdog_limit = 100_000;
+        test_alone();
       end
       default: begin
         fail($sformatf("unknown test %s", test));
