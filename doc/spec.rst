@@ -445,6 +445,12 @@ seven. The first beat of every coded size leaves the converter within 23
 cycles of the tile's last input beat, and a raw tile's within 17, so every
 size from one to eight sectors keeps the bound.
 
+Seen at the top's ports, the link stages add 8 cycles, so the bound is 40
+cycles from the ``clk`` edge that takes a tile's last R beat (a clear tile's
+metadata beat) to the first edge with its ``WVALID``. The unit takes 37
+cycles for a clear tile, 35 or 36 for plane tiles and 29 for a raw tile
+there (``make bench-rates``, commit 493252d).
+
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
@@ -549,7 +555,10 @@ bursts of this slice        burst of the other slice     depth
 So 16 beats cover the worst mix of two slices on a port, one writing 8-beat
 bursts while the other writes 1-beat bursts, and the workload alone needs
 8. A slice alone on its port with 8-beat bursts would need 17, and with 16
-it gets 8 cycles in 9.
+it gets at least 8 cycles in 9. One slice alone on its port writing raw
+tiles took 8.53 cycles a tile, its W channel busy in 94.1% of the cycles, at
+a round trip of 10 cycles (``make bench-rates``, commit 493252d). From about
+20 cycles its reads bound it.
 
 The most beats that each buffer held in a run of the top testbench, with a
 monitor bound into each port (``make bench-beats``, commit 09bf328):
@@ -624,11 +633,18 @@ group. A port therefore moves 258 beats where 256 tiles' worth fit, and the
 unit converts at most 32 x 256 / 258 = 31.75 pixels a cycle. The target is
 31.5, measured without the first and last 1,024 tiles of the run. A surface
 of raw depth tiles is read-bound at 16 pixels a cycle, because each tile
-reads 8 beats.
+reads 8 beats, for a memory round trip of up to about 40 cycles at the ports.
+Beyond that the 32 reserved beats bound it: 15.9 pixels a cycle at 40, 13.2
+at 60 and 8.7 at 100.
 
 The input FIFO holds 32 beats. A slice reads 2 beats a tile on the workload,
 so it needs 0.25 beats in flight a cycle, and 32 beats of reserved room cover
-a memory round trip of up to 128 cycles. The workload uses 100.
+a memory round trip of up to 128 cycles at the slice's pins (about 116 cycles
+at the AXI4 ports). The workload uses 100. At the ports the unit keeps 31.75
+pixels a cycle up to 116 cycles, and gives 31.33 at 118, 30.86 at 120 and
+29.10 at 128. A round trip here runs from the AR handshake to the first R
+beat, and from the last W beat to the B response. These rates are from
+``make bench-rates`` at commit 493252d.
 
 A pipeline stage at the slow corner has about 525 ps for logic and wire:
 
