@@ -284,7 +284,7 @@ Where requests meet
    * - A register access arrives while ``rst_n`` alone is asserted.
      - It is served normally, and ``cfg_clk`` keeps its rate and phase.
    * - A command waits while a reset is released.
-     - ``bar_cmd_ready``, ``rready`` and ``bready`` rise at the fourth ``clk`` edge that samples ``rst_n`` high (two in the reset synchronizer, two in the spine's reset copy), so a waiting command is taken at the fifth. After ``cfg_rst_n`` alone, ``bar_cmd_ready`` rises at the sixth or seventh ``clk`` edge that samples ``cfg_rst_n`` high, by the ``cfg_clk`` phase (two edges in the synchronizer, three in the ``clk`` stages behind it, one to the register block's ``cfg_clk`` edge). When both are released together it rises at the sixth. A synchronizer's first stage that goes metastable at the release adds one edge.
+     - ``bar_cmd_ready``, ``rready`` and ``bready`` rise at the fourth ``clk`` edge that samples ``rst_n`` high (two in the reset synchronizer, two in the spine's reset copy), so a waiting command is taken at the fifth. After ``cfg_rst_n`` alone, ``bar_cmd_ready`` rises at the seventh or eighth ``clk`` edge that samples ``cfg_rst_n`` high, by the ``cfg_clk`` phase (three edges in the synchronizer, three in the ``clk`` stages behind it, one to the register block's ``cfg_clk`` edge). When both are released together it rises at the eighth. A synchronizer's first stage that goes metastable at the release adds one edge.
 
 Slice ports
 -----------

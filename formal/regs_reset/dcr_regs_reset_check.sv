@@ -7,6 +7,7 @@ module dcr_regs_reset_check (
   input logic        gate_settle,
   input logic        clear_late,
   input logic        gate_early,
+  input logic        release_late,
 
   input logic [11:0] awaddr,
   input logic        awvalid,
@@ -28,19 +29,23 @@ module dcr_regs_reset_check (
 
   // reset synchronizers
   // cfg_rst_n low means it was low at some time in the cycle. The block's
-  // reset comes through clk flops, so it clears one or two edges later
-  // (clear_late), even after a pulse that has ended. The gate closes at once
-  // and opens once its own synchronizer has released and the block's reset
-  // has released, or releases at the next edge after the block has taken it
-  // at least once (gate_early). Each first stage
-  // can go metastable at the last low edge and settle either way
-  // (sync_settle, gate_settle), so each copy releases two or three edges
-  // after cfg_rst_n, on its own.
-  logic [1:0] sync_stages;
+  // reset comes through clk flops: it clears one or two edges later
+  // (clear_late), even after a pulse that has ended, and releases two or
+  // three edges after cfg_rst_n, or three or four (release_late), with the
+  // first stage settling either way at its last low edge (sync_settle). The
+  // gate closes at once and releases on its own synchronizer (gate_settle),
+  // but opens only when the block's reset releases, or one edge before that
+  // once the block has taken its reset (gate_early). Each choice of lag is
+  // fixed for the run, and a late clear comes with a late release, as the
+  // block's reset is low for at least two edges.
+  logic [2:0] sync_stages;
   logic [1:0] gate_stages;
-  logic       sync_delayed;
+  logic       sync_out;
+  logic       sync_out_before;
+  logic       sync_out_next;
   logic       late;
   logic       early;
+  logic       slow;
   logic       rst_n;
   logic       rst_n_next;
   logic       rst_n_before;
@@ -48,30 +53,33 @@ module dcr_regs_reset_check (
 
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin
-      sync_stages <= {1'b0, sync_settle};
+      sync_stages <= {2'b00, sync_settle};
       gate_stages <= {1'b0, gate_settle};
     end else begin
-      sync_stages <= {sync_stages[0], 1'b1};
+      sync_stages <= {sync_stages[1:0], 1'b1};
       gate_stages <= {gate_stages[0], 1'b1};
     end
-    sync_delayed <= sync_stages[1];
+    sync_out_before <= sync_out;
     rst_n_before <= rst_n;
   end
 
-  // the lag of each copy is fixed by the structure
   always_ff @(posedge clk) begin
     late <= late;
     early <= early;
+    slow <= slow;
   end
 
   always_comb begin
     if (!started) begin
-      assume (late == clear_late && early == gate_early);
+      assume (late == clear_late && early == gate_early && slow == release_late);
+      assume (!clear_late || release_late);
     end
   end
 
-  assign rst_n = late ? sync_delayed : sync_stages[1];
-  assign rst_n_next = late ? sync_stages[1] : (cfg_rst_n && sync_stages[0]);
+  assign sync_out = slow ? sync_stages[2] : sync_stages[1];
+  assign sync_out_next = cfg_rst_n && (slow ? sync_stages[1] : sync_stages[0]);
+  assign rst_n = sync_out || (late && sync_out_before);
+  assign rst_n_next = sync_out_next || (late && sync_out);
   assign rst_n_gate = cfg_rst_n && gate_stages[1] && (rst_n || (early && rst_n_next && !rst_n_before));
 
   // block under check
@@ -128,7 +136,7 @@ module dcr_regs_reset_check (
 
   always_comb begin
     if (!started) begin
-      assume (!cfg_rst_n && sync_stages == 2'b00 && gate_stages == 2'b00 && !sync_delayed);
+      assume (!cfg_rst_n && sync_stages == 3'b000 && gate_stages == 2'b00 && !sync_out_before);
     end
   end
 

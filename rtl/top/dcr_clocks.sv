@@ -58,11 +58,19 @@ module dcr_clocks (
     );
   end
 
-  dcr_reset_sync u_cfg_reset_core (
-    .clk        (clk),
-    .rst_n      (cfg_rst_n),
-    .rst_n_sync (cfg_rst_n_core)
-  );
+  // cfg_rst_n on clk, released after three edges, so that it stays low
+  // until the stages behind it have fallen (register port gate below)
+  logic [2:0] cfg_core_stages;
+
+  always_ff @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_core_stages <= 3'b000;
+    end else begin
+      cfg_core_stages <= {cfg_core_stages[1:0], 1'b1};
+    end
+  end
+
+  assign cfg_rst_n_core = cfg_core_stages[2];
 
   // cfg_rst_n as seen at clk edges
   // The command port closes on the second stage and the register block
@@ -79,9 +87,12 @@ module dcr_clocks (
   assign cfg_rst_n_sync = cfg_hold_q[2];
 
   // Register port gate. The register master is reset with cfg_rst_n, so its
-  // port closes at once, and it opens only after the block's own reset has
-  // come and gone, even for a short pulse.
+  // port closes at once, and it opens only at the cfg_clk edge that releases
+  // the block, even after a short pulse. The hold flop sits beside the port
+  // and is low from the reset synchronizer's fall until the block's reset
+  // has come and gone.
   logic cfg_gate_n;
+  logic cfg_gate_hold_q;
 
   dcr_reset_sync u_cfg_reset_gate (
     .clk        (cfg_clk),
@@ -89,7 +100,11 @@ module dcr_clocks (
     .rst_n_sync (cfg_gate_n)
   );
 
-  assign cfg_rst_n_gate = cfg_gate_n && cfg_hold_q[1] && cfg_hold_q[2];
+  always_ff @(posedge cfg_clk) begin
+    cfg_gate_hold_q <= cfg_rst_n_core && cfg_hold_q[1] && cfg_hold_q[2];
+  end
+
+  assign cfg_rst_n_gate = cfg_gate_n && cfg_gate_hold_q;
 
   // The spine's own flops take the core reset one cycle after its
   // synchronizer, which keeps their large reset tree off other paths.
