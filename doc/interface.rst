@@ -280,7 +280,7 @@ Where requests meet
    * - A register access arrives while ``cfg_rst_n`` is asserted.
      - No ready or valid is raised, and the access waits for the release.
    * - A register access arrives in the first ``cfg_clk`` cycles after ``cfg_rst_n`` is released.
-     - It waits until both the register block and its port gate are out of reset. The two come from separate synchronizers and can release one ``cfg_clk`` cycle apart in either order, so ``arready``, ``awready`` and ``wready`` rise only once both have released, and the block takes an access exactly when the port shows the handshake. ``make formal-regs`` proves this for either order.
+     - It waits until the register block is out of reset. The port's gate opens at the ``cfg_clk`` edge that releases the block, so ``arready``, ``awready`` and ``wready`` rise only then, and the block takes an access exactly when the port shows the handshake. ``make formal-regs`` proves this, also with the gate and the block released one ``cfg_clk`` cycle apart in either order.
    * - A register access arrives while ``rst_n`` alone is asserted.
      - It is served normally, and ``cfg_clk`` keeps its rate and phase.
    * - A command waits while a reset is released.

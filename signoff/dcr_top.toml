@@ -96,9 +96,9 @@ reason = "registers are 32-bit words, so the byte offset is not decoded"
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_clocks.cfg_core_stages", "u_clocks.u_cfg_reset_gate.stages"]
+to = ["u_clocks.u_cfg_reset_core.stages", "u_clocks.u_cfg_reset_gate.stages"]
 modes = ["func"]
-reason = "cfg_rst_n is asserted at any time and released through synchronizers of two and three stages on clk and cfg_clk"
+reason = "cfg_rst_n is asserted at any time and released through synchronizers of three stages on clk and two on cfg_clk"
 
 [[crossing]]
 scheme = "reset"

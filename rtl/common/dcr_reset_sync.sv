@@ -1,21 +1,23 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges
+// Reset synchronizer: asynchronous assertion, release after STAGES clock edges
 
-module dcr_reset_sync (
+module dcr_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   output logic rst_n_sync
 );
 
-  logic [1:0] stages;
+  logic [STAGES-1:0] stages;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stages <= 2'b00;
+      stages <= '0;
     end else begin
-      stages <= {stages[0], 1'b1};
+      stages <= {stages[STAGES-2:0], 1'b1};
     end
   end
 
-  assign rst_n_sync = stages[1];
+  assign rst_n_sync = stages[STAGES-1];
 
 endmodule

@@ -58,19 +58,15 @@ module dcr_clocks (
     );
   end
 
-  // cfg_rst_n on clk, released after three edges, so that it stays low
-  // until the stages behind it have fallen (register port gate below)
-  logic [2:0] cfg_core_stages;
-
-  always_ff @(posedge clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      cfg_core_stages <= 3'b000;
-    end else begin
-      cfg_core_stages <= {cfg_core_stages[1:0], 1'b1};
-    end
-  end
-
-  assign cfg_rst_n_core = cfg_core_stages[2];
+  // Three stages, so that cfg_rst_n_core stays low until the stages behind
+  // it have fallen (register port gate below)
+  dcr_reset_sync #(
+    .STAGES (3)
+  ) u_cfg_reset_core (
+    .clk        (clk),
+    .rst_n      (cfg_rst_n),
+    .rst_n_sync (cfg_rst_n_core)
+  );
 
   // cfg_rst_n as seen at clk edges
   // The command port closes on the second stage and the register block

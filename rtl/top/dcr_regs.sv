@@ -3,8 +3,8 @@
 // valid, with both readies raised together for one cycle in the cycle after,
 // and a read whenever no read response is pending once the block is out of
 // reset. Each has one response outstanding at most, in the cycle after it is
-// taken. The ready and valid outputs are gated by a reset synchronizer copy
-// of their own, rst_n_gate.
+// taken. The ready and valid outputs are gated by a gate of their own,
+// rst_n_gate, which closes as soon as cfg_rst_n is asserted.
 
 module dcr_regs (
   input  logic             clk,
@@ -100,9 +100,9 @@ module dcr_regs (
   assign s_axil_wready = write_ready_q && rst_n_gate;
   assign s_axil_bvalid = bvalid_q && rst_n_gate;
   assign s_axil_bresp = 2'b00;
-  // The block's reset and the gate come from two synchronizers of
-  // cfg_rst_n, which can release one cycle apart. A read is offered only
-  // once both have released, so none is taken while the block is in reset.
+  // A read is offered only once both the block's reset and the gate have
+  // released, so none is taken while the block is in reset, whichever of the
+  // two releases first.
   assign s_axil_arready = read_ready_q && ready_q && rst_n_gate;
   assign s_axil_rvalid = rvalid_q && rst_n_gate;
   assign s_axil_rresp = 2'b00;
