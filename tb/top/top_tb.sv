@@ -1353,7 +1353,10 @@ module top_tb;
     while (barriers_accepted == started)
       @(negedge clk);
     $display("command taken %0d cycles after both resets were released", last_accept_cycle - cfg_released_cycle);
-    if (last_accept_cycle - cfg_released_cycle < 5 || last_accept_cycle - cfg_released_cycle > 8)
+    // bar_cmd_ready rises at the eighth edge (interface, Where requests
+    // meet): three in the synchronizer, three clk stages, one cfg_clk edge,
+    // and cfg_clk restarts with the release.
+    if (last_accept_cycle - cfg_released_cycle != 8)
       fail($sformatf("command taken %0d cycles after both resets were released", last_accept_cycle - cfg_released_cycle));
     wait_all_done();
 
