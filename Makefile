@@ -204,10 +204,9 @@ bench-beats:
 		grep '^write-beat buffer' $(CHECKS)/beats/$$test.$$seed.log | sed "s/^/$$test seed $$seed: /"; \
 	done
 
-# Second seeds of four top tests. Sign-off takes twelve bench runs, so
-# these run apart from it, in the simulator.
+# Top bench runs that sign-off's twelve leave out, run in the simulator
 SEED_BENCH := tb/model/dcr_model_pkg.sv tb/top/dcr_top_tb_pkg.sv tb/top/dcr_tb_axi_memory.sv tb/top/top_tb.sv
-SEED_RUNS := reset_core,2 reset_cfg,2 backpressure,2 reset_cfg_edges,2
+SEED_RUNS := reset_core,2 reset_cfg,2 backpressure,1 backpressure,2 reset_cfg_edges,2
 
 .PHONY: bench-seeds
 bench-seeds:

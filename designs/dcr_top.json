@@ -60,7 +60,7 @@
       "+test=reset_core +seed=1",
       "+test=reset_cfg +seed=1",
       "+test=descriptors",
-      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=3",
       "+test=bursts_waiting",
       "+test=error_then_empty",
       "+test=reset_cfg_edges +seed=1"
