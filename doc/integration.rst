@@ -208,34 +208,33 @@ written with such inputs one at a time, and run R18 (release 1.1) reads
 every group within the bar. The R15 misses of ``m0_axi_*`` and
 ``m1_axi_*`` above may have had the same cause; that was not checked.
 
-R18, view minus sign-off in the functional mode, in ps (slow / typical /
-fast):
+R19 (release 1.2, the top and the slice laid out again), view minus
+sign-off in the functional mode, in ps (slow / typical / fast):
 
 ===============  =====================  =====================
 group            setup                  hold
 ===============  =====================  =====================
-m0_axi in        -0.3 / -0.1 / +0.1     0.0 / -0.1 / 0.0
-m0_axi out       -0.3 / -0.5 / -0.3     -0.2 / -0.2 / -0.4
-m1_axi in        -0.2 / 0.0 / +0.1      -0.4 / -2.0 / -2.2
-m1_axi out       -0.2 / -0.6 / -0.2     -0.6 / -0.4 / -0.3
-bar in           -0.1 / -0.1 / +0.1     +0.2 / 0.0 / -0.1
-bar out          -0.2 / -0.4 / -0.3     -0.2 / -0.3 / -0.2
-s_axil in        -0.2 / -0.2 / 0.0      +0.2 / -0.1 / -0.1
-s_axil out       -0.4 / -0.6 / -0.4     -0.3 / -0.2 / -0.2
-cfg_clk_phase    -0.5 / -0.6 / -0.4     -0.3 / -0.3 / -0.2
-scan in          0.0 / 0.0 / +0.1       +0.1 / 0.0 / -0.1
-scan out         -0.3 / -0.6 / -0.5     -0.2 / -0.2 / -0.2
-slice_scan in    +0.1 / -0.3 / -0.3     -0.1 / 0.0 / 0.0
-slice_scan out   -0.6 / -0.7 / -0.7     -0.6 / -0.3 / -0.4
+m0_axi in        -0.1 / 0.0 / 0.0       +0.2 / -0.1 / -0.1
+m0_axi out       -0.4 / -0.3 / -0.5     -0.3 / -0.2 / -0.2
+m1_axi in        -1.4 / 0.0 / +0.1      +0.1 / -0.1 / -0.1
+m1_axi out       -0.2 / -0.4 / -0.2     -0.1 / -0.2 / -0.2
+bar in           -0.3 / 0.0 / +0.1      +0.1 / -0.1 / -0.1
+bar out          -0.6 / -0.7 / -0.4     -0.3 / -0.2 / -0.2
+s_axil in        -0.2 / 0.0 / +0.1      +0.1 / -0.2 / -0.1
+s_axil out       -0.3 / -0.6 / -0.4     -0.2 / -0.2 / -0.1
+cfg_clk_phase    -0.5 / -0.6 / -0.4     -0.2 / -0.2 / -0.2
+scan in          -0.2 / -0.2 / +0.1     +0.3 / 0.0 / -0.1
+scan out         -1.0 / -0.9 / -0.6     +0.1 / -0.1 / -0.2
+slice_scan in    -0.3 / -0.2 / -0.1     +0.1 / -0.1 / -0.1
+slice_scan out   -0.4 / -0.5 / -0.5     -0.8 / -0.1 / -0.1
 ===============  =====================  =====================
 
-Shift mode reads the same groups within 0.1 ps of these. The
-``m1_axi_*`` input hold of 2.0 and 2.2 ps at the typical and fast corners
-read the same in R17, before the change, so it does not come from inputs
-on one signal; its cause was not looked for, since it lies within the
-bar. The reset inputs are not compared, since sign-off times them as a
-path delay without clock latency. The slice's views agree with its routed netlist within -0.4 and
-+0.1 ps on every group, corner and mode.
+Shift mode reads the same groups within 0.1 ps of these. The most
+pessimistic group is ``m1_axi_*`` input setup at the slow corner, 1.4 ps,
+and the most optimistic ``scan_in`` input hold there, +0.3 ps. The reset
+inputs are not compared, since sign-off times them as a path delay without
+clock latency. The slice's views agree with its routed netlist within -0.4
+and +0.2 ps on every group, corner and mode.
 
 Run R16, the release 1.0.1 attempt, reads every group of both modes within
 the bar at every corner. View minus sign-off in the functional mode, in ps (slow / typical
@@ -289,9 +288,11 @@ synchronizers inside. ``rst_n`` must be low for at least 16 ``clk`` cycles,
 so that the slices' synchronous resets take effect. ``rst_n`` is also the
 reset of both AXI4 manager interfaces, so the crossbar's ports on those links
 must be reset with it. ``cfg_rst_n`` resets the register block and its
-AXI4-Lite port, so the register master must be reset with it. Either reset
-may be asserted alone; the specification (Clocks and resets) and the
-interface say what each does.
+AXI4-Lite port, so the register master must be reset with it. The command
+processor need not be: under ``cfg_rst_n`` alone the command port closes at
+a ``clk`` edge, so both sides see the same handshake. Either reset may be
+asserted alone; the specification (Clocks and resets) and the interface say
+what each does.
 
 Outline and pins
 ----------------
@@ -389,12 +390,11 @@ Open items
 The pending list of the release names each open item with its figure:
 
 * Sign-off's drop analysis of the top draws each slice's whole current at
-  one node and reads 2.88% (VDD) and 3.05% (VSS) there. The project's own
+  one node and reads 2.93% (VDD) and 3.10% (VSS) there. The project's own
   analysis, with each slice's current on its power pins, reads at most
-  1.38% (VDD) and 1.51% (VSS) from bump to slice pin including the slice's
-  own drop, against 3%, and 1.85% and 1.60% at the top's own nodes, against
-  2% (R17 and R18).
-* Two mutants of the top's draw survive with no test and no proof.
+  1.47% (VDD) and 1.56% (VSS) from bump to slice pin including the slice's
+  own drop, against 3%, and 1.67% and 1.55% at the top's own nodes, against
+  2% (R19).
+* Three mutants of the top's draw survive with no test and no proof.
 
-The views of release 1.1 (R18) read back within the bar; R17's nine
-pessimistic groups are closed (Views).
+The views of release 1.2 (R19) read back within the bar (Views).

@@ -68,15 +68,15 @@ Global route confirms the width. The flow counts the route guides on M5 and
 M7 that cross four horizontal lines through the spine and writes
 ``reports/spine_cut.txt``: the south slices' lower edge, where the pin field
 enters the spine, 20 um above it, the south slices' clock pins and the
-channel between stacked slices. In run R17 the guides used:
+channel between stacked slices. In run R19 the guides used:
 
 ============================  =====  =====
 cut                           M5     M7
 ============================  =====  =====
-pin field (y = 3.4 um)        20.9%  29.6%
-20 um above it                41.7%  36.1%
-south slices' clock pins      32.3%  32.4%
-channel between slices        47.2%  40.7%
+pin field (y = 3.4 um)        21.8%  29.6%
+20 um above it                39.6%  36.3%
+south slices' clock pins      35.2%  33.1%
+channel between slices        46.0%  39.9%
 ============================  =====  =====
 
 The router also carries north-south wires on M3, which the estimate leaves
@@ -116,11 +116,11 @@ clock and reset ports
 ``clk`` sits at the centre. The pins escape north into the south end of
 the spine, where the port logic stands and the north slices' links arrive.
 Global route judges that escape by the two lowest cuts above, by its
-congestion report and by the picture: in run R17 the second global route ends with 6 gcell edges one
-track over their adjusted capacity, all with free tracks, none of them
-within 150 um of the south edge (they lie beside the east link strips at
-y = 153 to 163 um and above the channel at y = 222 to 226 um), and no part
-of the die above 100% of what detailed routing can fill. The detailed
+congestion report and by the picture: in run R19 the second global route
+ends with 2 gcell edges one track over their adjusted capacity, both with
+free tracks, and its tightest area, 2 um across at (170, 154) um beside the
+west link strips, at 101% of what detailed routing can fill, none of it
+within 150 um of the south edge. The detailed
 router then finished with no violation. The fallback, a band only as tall
 as the pin escape needs, was not needed.
 
@@ -201,8 +201,8 @@ about 1.7 W/mm2 (an estimate until the slices' power is known) that is
 sheet of 2.5 ohm a square for one rail, and the drop from a 16 um pad to the
 edge of its cell is about I R ln(a / 2r) / 2 pi = 2.7 mV (0.4%). M8 halves
 that, and M7 and the vias add their share. With the workload's power, the
-top's own nodes read 1.85% (VDD) and 1.60% (VSS), and from a bump to a
-slice's pins plus the slice's own drop at most 1.38% and 1.51% (R17,
+top's own nodes read 1.67% (VDD) and 1.55% (VSS), and from a bump to a
+slice's pins plus the slice's own drop at most 1.47% and 1.56% (R19,
 ``make check-ir``). On the taller die of R14, with 9 rows, the top's own
 nodes read 1.74% and 1.56%: the same power on a smaller die at the same
 bump pitch puts more current through each bump, and the worst node, a
@@ -313,10 +313,10 @@ spread over both levels           74.7               83.7
 Flat timing of both routed levels, which reads every register and SRAM
 clock pin of the slices too, gives 109.4 ps (run R10), within the 120 ps
 limit. In R16 it read 122.4 ps, from a port register at 542.4 ps to a north
-slice's SRAM at 664.8 ps. On the outline without the band (R17) the clock
-pin is 44 um nearer every slice, the routed slice pins arrive at 272.9 to
-275.4 ps, the flow's spread over both levels is 68.5 ps (522.9 to
-591.3 ps), and flat timing reads 92.8 ps. The slice's SDC sets a nominal source latency at its pin, which
+slice's SRAM at 664.8 ps. On the outline without the band the clock pin
+is 44 um nearer every slice: in R19 the routed slice pins arrive at 265.5
+to 269.4 ps, the flow's spread over both levels is 71.1 ps (513.3 to
+584.3 ps), and flat timing reads 94.3 ps. The slice's SDC sets a nominal source latency at its pin, which
 moves every arrival in the slice alike and so does not enter its timing.
 
 Scan
@@ -418,13 +418,22 @@ checkout of its release commit: its layout databases match R17's byte for
 byte (the routed DEF of both levels), and its sign-off gives the same
 figures. Only the hand-off views changed (integration notes, Views).
 
+Run R19, the release 1.2 run, built both levels again after the RTL
+change for three faults at the ports, on the same outline, grid and pin
+field. The flow read +7.75 ps of setup after detailed routing and
++10.62 ps and +11.9 ps of hold after the ECO stage. Sign-off passed 29
+checks, among them slack (+10.7 ps of setup, +11.8 ps of hold), electrical,
+drc, lvs, routing and faults, with only the drop open as the listed
+``tool:`` item (2.93% and 3.10% at the node that carries a slice's whole
+current).
+
 .. image:: pictures/top_placed.png
    :width: 45%
 
 .. image:: pictures/top_routed.png
    :width: 45%
 
-The pictures come from run R17, whose layout R18 repeats: ``top_floorplan.png`` from its
+The pictures come from run R19: ``top_floorplan.png`` from its
 grid stage, ``top_placed.png`` after placement, ``top_global_route.png``
 after global route and ``top_routed.png`` after detailed route, drawn by
 ``make top-pictures``.

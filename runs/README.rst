@@ -210,3 +210,17 @@ every layout figure before routing rests on estimated parasitics.
      - 0 (6 gcell edges one track over, all with free tracks)
      - 0 (sign-off drc, both levels)
      - slice 31,778 um2, top 185,002 um2
+   * - R19
+     - both
+     - 174a7cd
+     - release 1.2: make signoff and make handoff on a clean checkout
+       after three port faults were mended in the RTL (slice SIGNOFF
+       PASS, top SIGNOFF OPEN on the listed drop rows alone, faults 3 of
+       3 caught, flat skew 94.3 ps; views within the bar, worst 1.4 ps
+       pessimistic)
+     - +15.4 slice, +10.7 top (sign-off)
+     - 0
+     - +2.7 slice, +11.8 top (sign-off)
+     - 0 (2 gcell edges one track over, both with free tracks)
+     - 0 (sign-off drc, both levels)
+     - slice 31,778 um2, top 185,002 um2
